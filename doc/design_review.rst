@@ -1,0 +1,87 @@
+==========================
+Bukhara-ATTN design review
+==========================
+
+Before design work the plan of the engine, which is now the Bukhara-ATTN specification, was reviewed against the requirements alone. The reviewers had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. R1 to R9 came from that review. R10 to R14 were found afterwards by reading the plan against the requirements, and nothing was run for them. The plan was changed for every finding, and the specification holds the fixed version.
+
+The last column names the testbench run (workload, mbist, reset_main, reset_apb, backpressure, partial, pairs, bist_traffic, latency, apb) or the flow run that covers the case. None of these runs had been made when the plan was fixed. A later change of the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The drain read row r of both heads in one cycle. The port takes one row per cycle, so the rows of head 1 waited in staging and reached the port about 75 cycles after their accumulator read, against the limit of 10. It also needed 512 part bits per bank (over 800 pins) and a 16-lane merge of nearly 30,000 spine cells.
+     - The drain reads one head at a time over one 256-bit part_data bus per bank. The merge has eight lanes, each aligning four terms to the largest exponent, adding and rounding once, as the fused sum defines.
+     - latency (every row of both heads within 10 cycles with res_ready at 1), and the spine cell count of the top synthesis run
+   * - R2
+     - high
+     - With res_ready low for two cycles, rows 3 and 4 went to staging and row 5 went straight to the output stage, so rows left out of order. Keeping the order would have needed a read and a write of one single-port staging macro in the same cycle.
+     - Reads are issued against a registered count of free places. Rows in flight go to staging, the later rows of that head follow them, and staging is read empty before the reads resume. No staging macro is read and written in one cycle.
+     - backpressure (random res_ready during drains, order and values checked against the model)
+   * - R3
+     - high
+     - The beats of QUERY B arrived while banks still ran score passes of pair A. They met the score reads on the single-port query memory, replaced the queries of pair A, and reset m and l before FINISH A had drained them.
+     - Query beats of the next pair wait until every bank has finished the score passes of the tiles before the QUERY. Each bank starts the new state at its first tile of the new pair and keeps the old state until it is drained.
+     - pairs (back-to-back head pairs with no gap in the descriptors)
+   * - R4
+     - high
+     - FINISH came after a TILE for sw whose beats still arrived slowly. Every bank was idle, so the drain merged pair A without that tile. Under long back-pressure FINISH B could also merge into staging that still held unsent rows of pair A.
+     - The drain starts when every tile announced before the FINISH has ended both accumulate passes and the previous result has left the engine. A bank's first tile of a new pair waits until the bank has been drained.
+     - pairs (slow fill of the last tile before FINISH), backpressure (res_ready held low across a whole pair)
+   * - R5
+     - medium
+     - A tile of 3 tokens was padded with stale data that scored +40 against valid scores of -20. m became 40, every valid p_t vanished, L was 0 and the up-projection would divide by zero.
+     - The tile maximum covers only the tokens below the valid count, like p_t. A tile with no valid token changes no state.
+     - partial (partial tiles with large padding values, and a bank with no token)
+   * - R6
+     - medium
+     - BIST started over APB between tiles of an open pair overwrote the queries and accumulators. A QUERY accepted during BIST was written through test muxes that selected BIST and was lost.
+     - BIST starts only when the engine is idle. The main domain checks and starts in one cycle, holds desc_ready and fill_ready low until BIST ends, and sets MBIST_REFUSED on a refused start.
+     - bist_traffic (start during traffic refused with the status bit set, traffic offered during BIST not accepted)
+   * - R7
+     - medium
+     - A clock gate whose enable flop started at 0 passed no edge during reset, so the synchronous reset never reached the flops behind it. Their random state could commit a write to a random accumulator row in gate-level simulation.
+     - The enable of every clock gate includes its domain's synchronized reset.
+     - gate-level simulation of the sign-off run from random and all-ones starts, and the four-state reset simulation
+   * - R8
+     - medium
+     - The 13 macros did not fit the 190 x 150 um bank as arranged. The query macro (84 um) did not fit the 66 um band, and two outer columns left 0.4 um for the pin-side band.
+     - A script places the macros from their LEF sizes, with the query macro and the accumulators in two outer columns. The first outline is about 210 x 140 um and the die about 470 x 300 um. The outline is fixed at RTL freeze from the placed area.
+     - floorplan run with the layout picture, and the floorplan check in CI (utilization, channels, pin sides)
+   * - R9
+     - medium
+     - Each bank has 1,406 macro inputs that must hold for 50 ps at every corner. At about five buffers each that is some 7,000 cells per bank, which the cell and area budgets left out.
+     - The macros are clocked about 50 ps ahead of their registers from one level up the tree, which the macro paths can afford. The outline is sized from the area after hold repair.
+     - clock tree run (hold buffers per bank, hold slack at FF, the 60 ps macro-path margin)
+   * - R10
+     - high
+     - The drain read the rows before the head state that carries m, so the align stage of the merge had no exponents unless it held 256 rows. With nw at m = 10, ne at m = 4 and o = 1.0 in each, the merged value must be 1 + 2^-6.
+     - The drain reads the head state first. The spine holds the exponent differences and the empty flags, then reads rows 0 to 63 and sends L, merged with the same differences, on the last beat.
+     - workload and backpressure, which compare every beat with the model
+   * - R11
+     - high
+     - A bank that got no tile in a pair kept the previous pair's m, l and rows with its empty flag clear, so FINISH merged stale vectors. Pair A used all four banks and pair B sent one tile to nw. A first tile with C = 0 did the same.
+     - The spine keeps a participation flag per pair and bank, set by a TILE with C above 0, and merges only the flagged banks. The first such TILE restarts the bank's state and overwrites its rows. A TILE with C = 0 is consumed and dropped.
+     - pairs (a single-tile pair after a four-bank pair), partial (a tile with C = 0)
+   * - R12
+     - medium
+     - The 389 ps of the result port seemed to be spent by the clock insertion delay of the south-edge flops.
+     - No change of the design. Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels and only the skew of the output flops against the mean counts. The output flops and the replicated read pointer are kept within the port-register skew limit.
+     - port-register skew report of the clock tree run, and sign-off timing (clocks and slack) in every mode, not run yet
+   * - R13
+     - medium
+     - The top IR analysis had no current for the four banks, because the top's power table named only the staging macros.
+     - The top IR run loads each bank with its full power (13 macros at 3 mW plus its logic) over its M5 supply pins. The bank and top drops are added and held to 2%.
+     - top IR run and the combined-drop check, not run yet
+   * - R14
+     - medium
+     - BIST could start while result rows were still in the merge pipeline after the drain's last read. It took over u_stage1, and the last rows and res_last were lost.
+     - A start is accepted only when the drain, the merge pipeline, staging and the output stage are empty and the res_last beat of head 1 has been accepted.
+     - bist_traffic (BIST requested right after FINISH with rows in flight)
