@@ -1,0 +1,58 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [63:0] mem [0:255];
+  string own_path;
+
+  initial begin
+    own_path = $sformatf("%m");
+  end
+
+  function automatic logic faulty();
+    string name;
+    int skip;
+    if (bench_fault_pkg::fault_instance.len() == 0) begin
+      return 1'b0;
+    end
+    name = bench_fault_pkg::fault_instance;
+    skip = own_path.len() - name.len();
+    if (skip < 0) begin
+      return 1'b0;
+    end
+    if (skip > 0 && own_path.substr(skip - 1, skip - 1) != ".") begin
+      return 1'b0;
+    end
+    return own_path.substr(skip, own_path.len() - 1) == name;
+  endfunction
+
+  function automatic logic [63:0] read_word(input logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    if (faulty()) begin
+      result[bench_fault_pkg::fault_bit % 64] = bench_fault_pkg::fault_value;
+    end
+    return result;
+  endfunction
+
+  // Unknown controls with the clock running corrupt the whole array, as in a real macro.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && ^{ce_in, we_in, addr_in} === 1'bx) begin
+      for (int i = 0; i < 256; i++) begin
+        mem[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= read_word(mem[addr_in]);
+    end
+  end
+
+endmodule
