@@ -33,7 +33,7 @@ module spine_apb (
   localparam logic [11:0] ADDR_STATUS_CLEAR = 12'h00C;
   localparam logic [11:0] ADDR_MBIST_FAIL0 = 12'h010;
   localparam logic [11:0] ADDR_MBIST_FAIL1 = 12'h014;
-  localparam logic [31:0] INFO_VALUE = {8'd0, 8'd54, 8'd4, 8'd8};
+  localparam logic [31:0] INFO_VALUE = {8'd0, 8'd54, 8'd4, 8'(attn_pkg::LANES)};
 
   // APB RESET
   logic apb_rst_sync_n;
