@@ -4,7 +4,7 @@ Bukhara-ATTN design review
 
 Before design work the plan of the engine, which is now the Bukhara-ATTN specification, was reviewed against the requirements alone. The reviewers had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. R1 to R9 came from that review. R10 to R14 were found afterwards by reading the plan against the requirements, and nothing was run for them. The plan was changed for every finding, and the specification holds the fixed version.
 
-The last column names the testbench run (workload, mbist, reset_main, reset_apb, backpressure, partial, pairs, bist_traffic, latency, apb) or the flow run that covers the case. None of these runs had been made when the plan was fixed. A later change of the architecture is reviewed in the same way and added here.
+The last column names the testbench run (workload, mbist, reset_main, reset_apb, backpressure, partial, extreme, back_to_back, bist_traffic, merge_latency, registers) or the flow run that covers the case. None of these runs had been made when the plan was fixed. A later change of the architecture is reviewed in the same way and added here. R15 and R16 were found while the RTL was built and tested, and changed the plan's interlock and reset rules.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - high
      - The drain read row r of both heads in one cycle. The port takes one row per cycle, so the rows of head 1 waited in staging and reached the port about 75 cycles after their accumulator read, against the limit of 10. It also needed 512 part bits per bank (over 800 pins) and a 16-lane merge of nearly 30,000 spine cells.
      - The drain reads one head at a time over one 256-bit part_data bus per bank. The merge has eight lanes, each aligning four terms to the largest exponent, adding and rounding once, as the fused sum defines.
-     - latency (every row of both heads within 10 cycles with res_ready at 1), and the spine cell count of the top synthesis run
+     - merge_latency (beats of a head in consecutive cycles with res_ready at 1) with the merge latency check, which measures every row from the accumulator read to the port against 10 cycles, and the spine cell count of the top synthesis run
    * - R2
      - high
      - With res_ready low for two cycles, rows 3 and 4 went to staging and row 5 went straight to the output stage, so rows left out of order. Keeping the order would have needed a read and a write of one single-port staging macro in the same cycle.
@@ -29,12 +29,12 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - high
      - The beats of QUERY B arrived while banks still ran score passes of pair A. They met the score reads on the single-port query memory, replaced the queries of pair A, and reset m and l before FINISH A had drained them.
      - Query beats of the next pair wait until every bank has finished the score passes of the tiles before the QUERY. Each bank starts the new state at its first tile of the new pair and keeps the old state until it is drained.
-     - pairs (back-to-back head pairs with no gap in the descriptors)
+     - back_to_back (head pairs with no gap in the descriptors)
    * - R4
      - high
      - FINISH came after a TILE for sw whose beats still arrived slowly. Every bank was idle, so the drain merged pair A without that tile. Under long back-pressure FINISH B could also merge into staging that still held unsent rows of pair A.
      - The drain starts when every tile announced before the FINISH has ended both accumulate passes and the previous result has left the engine. A bank's first tile of a new pair waits until the bank has been drained.
-     - pairs (slow fill of the last tile before FINISH), backpressure (res_ready held low across a whole pair)
+     - back_to_back (slow fill of the last tile before FINISH), backpressure (res_ready held low across a whole pair)
    * - R5
      - medium
      - A tile of 3 tokens was padded with stale data that scored +40 against valid scores of -20. m became 40, every valid p_t vanished, L was 0 and the up-projection would divide by zero.
@@ -69,7 +69,7 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - high
      - A bank that got no tile in a pair kept the previous pair's m, l and rows with its empty flag clear, so FINISH merged stale vectors. Pair A used all four banks and pair B sent one tile to nw. A first tile with C = 0 did the same.
      - The spine keeps a participation flag per pair and bank, set by a TILE with C above 0, and merges only the flagged banks. The first such TILE restarts the bank's state and overwrites its rows. A TILE with C = 0 is consumed and dropped.
-     - pairs (a single-tile pair after a four-bank pair), partial (a tile with C = 0)
+     - partial (a single-tile pair after a four-bank pair, a tile with C = 0)
    * - R12
      - medium
      - The 389 ps of the result port seemed to be spent by the clock insertion delay of the south-edge flops.
@@ -85,3 +85,13 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - BIST could start while result rows were still in the merge pipeline after the drain's last read. It took over u_stage1, and the last rows and res_last were lost.
      - A start is accepted only when the drain, the merge pipeline, staging and the output stage are empty and the res_last beat of head 1 has been accepted.
      - bist_traffic (BIST requested right after FINISH with rows in flight)
+   * - R15
+     - high
+     - The drain hold held every restart tile while any drain was pending. A pair with one tile per bank sent its FINISH while its restart tiles were still in their score passes. The drain waited for those tiles and their softmax waited for the hold, so the engine stopped.
+     - The hold is one level from FINISH to the drain's last state read, and a bank samples it with each restart TILE command. Only a tile that arrives with the hold high waits, and its mark clears at the first cycle the hold is low. The hold falls for at least one cycle between two drains.
+     - workload, partial and back_to_back (every pair ends with a FINISH behind its own restart tiles), and the bank's own interlock cases in the same runs
+   * - R16
+     - medium
+     - fill_ready, desc_ready and res_valid came from flops that the synchronized reset cleared one edge late. A beat could be taken at the third edge that sampled rst_n low, when the logic behind the port was already in reset, and was lost.
+     - The three port signals are gated by the synchronized reset, so they fall in the same cycle as the logic enters reset.
+     - reset_main (main reset during fill, during result output and during BIST)

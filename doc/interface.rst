@@ -406,6 +406,8 @@ Writing 0 to a bit has no effect. Both registers read as an error.
 
 A START is answered by the main domain. It is accepted only when the engine is idle and no BIST run is in progress. An accepted start clears the fail map and MBIST_DONE and sets MBIST_BUSY. desc_ready and fill_ready stay 0 until the run ends, when MBIST_BUSY falls and MBIST_DONE rises. A refused start sets MBIST_REFUSED and leaves the engine as it was. The length of a run is derived in the Bukhara-ATTN specification, section BIST time.
 
+The outcome of a START takes a few APB clock cycles to return, and until then STATUS still shows the previous run's MBIST_DONE. Software must therefore wait for MBIST_BUSY or MBIST_REFUSED after writing START before it polls MBIST_DONE.
+
 Fail map
 --------
 
@@ -670,7 +672,7 @@ The bank (attn_bank) is placed four times, and every port is on clk. Every input
    * - cmd_drain_hold
      - in
      - 1
-     - level, 1 while a drain of a pair older than the bank's next restart tile is pending or running, when the softmax of that tile waits
+     - level, 1 from FINISH until the drain's last head state read; a restart TILE that arrives with it high waits, before its softmax, until the bank sees it low
    * - cmd_rd_valid
      - in
      - 1

@@ -286,9 +286,11 @@ Row r of head h is word r of u_acc<h>. It holds eight FP32 values, with lane j (
 Pipeline and cycle counts
 =========================
 
-LANES is 8. The score pass of one token takes 72 cycles. In cycle c below 64 it reads latent word c and query word c. In cycle c of 64 or more it reads latent words 64 + 2(c - 64) and 65 + 2(c - 64) and query word c, which together give score elements 512 + 8(c - 64) onwards. Tokens are taken in order 0 to 15, so a score pass takes 1,152 cycles.
+LANES is a constant of the RTL (package attn_pkg) and may be 4 or 8. The built design uses LANES = 4, which mapped to ASAP7 gives 34,142 cells per bank against 41,157 at LANES = 8, the nearer of the two to the planned 26,000 (see the run records, first synthesis).
 
-The accumulate pass loops over rows 0 to 63 outside and tokens 0 to 15 inside, so it takes 1,024 cycles. It reads each accumulator row once, adds 16 products per lane in a fixed-point accumulator, converts, rescales the old row by D and writes the row back once. The only loop-carried adder in either pass is a fixed-point add that closes in one cycle at SS.
+At LANES = 4 the score pass of one token takes 144 cycles. In cycle c below 128 it reads latent word c div 2 and takes its FP8 half c mod 2 (elements 8(c div 2) + 4(c mod 2) onwards), with query word c div 2 and its matching half. In cycles 128 to 143 it reads one rotary word (latent word 64 + (c - 128), four BF16 keys) and the matching half of the query word. At LANES = 8 the score pass of one token takes 72 cycles: in cycle c below 64 it reads latent word c and query word c, and in cycle c of 64 or more latent words 64 + 2(c - 64) and 65 + 2(c - 64) and query word c. Tokens are taken in order 0 to 15.
+
+The accumulate pass loops over rows 0 to 63 outside. At LANES = 4 each row takes 32 cycles: values 0 to 3 over tokens 0 to 15, then values 4 to 7 over tokens 0 to 15. At LANES = 8 a row takes 16 cycles, one per token. The pass reads each accumulator row once, adds 16 products per lane in a fixed-point accumulator, converts, rescales the old row by D and writes the row back once. Every sum before the one rounding is exact, so the result does not depend on LANES or on the order. The only loop-carried adder in either pass is a fixed-point add that closes in one cycle at SS.
 
 A tile runs its passes as score h0, score h1, accumulate h0 and accumulate h1. The softmax of head 0 runs under the score pass of head 1, and the softmax of head 1 under the accumulate pass of head 0, so the lanes never wait. In steady state there is no gap between passes or tiles.
 
@@ -317,7 +319,7 @@ A tile runs its passes as score h0, score h1, accumulate h0 and accumulate h1. T
      - 4,352
      - 8,704
 
-Trial synthesis could have set LANES anywhere from 4 to 8 to meet the area. Both pass lengths must be whole cycles, so LANES must divide both 576 and 512. In that range only 4 and 8 do (6 divides 576 but not 512). With four banks fed in turn, the engine takes one tile every 1,088 cycles on average at LANES = 8.
+Both pass lengths must be whole cycles, so LANES must divide both 576 and 512. Between 4 and 8 only 4 and 8 do (6 divides 576 but not 512). With four banks fed in turn, the engine takes one tile every 2,176 cycles on average at LANES = 4 (1,088 at LANES = 8).
 
 Bank partition
 ==============
@@ -392,7 +394,7 @@ Descriptors are taken in order, and fill beats are consumed strictly in descript
 
 A pair opens at the first QUERY, or TILE with C above 0, after reset or after a FINISH. The spine keeps a participation flag per pair and bank, which a TILE with C above 0 sets. The first such TILE for a bank is sent with cmd_restart, so the bank restarts m, l and empty at that tile and writes its rows without reading them. The merge takes only the flagged banks. A bank that gets no tile in a pair is left out even though it still holds an older pair's state.
 
-The spine drives cmd_drain_hold to a bank while a drain of a pair older than the bank's next restart tile is pending or running. A restart tile of the pair being drained is never held, since the drain waits for that tile.
+The spine drives cmd_drain_hold high, to every bank alike, from the cycle after it accepts a FINISH until the last head state read of that drain is back at the spine. Between two drains it stays low for at least one cycle. A bank samples cmd_drain_hold with every restart TILE command. A restart tile whose command arrives with the hold high is marked, and the mark clears in any cycle in which the bank sees the hold low. The softmax of a marked tile waits, so it cannot change m, l or the rows of a pair that is still being drained. A restart tile sent before its own pair's FINISH is never marked by that drain, which waits for the tile, so the two never wait for each other.
 
 After reset or BIST the query memory holds no defined data, so the first pair must begin with a QUERY.
 
@@ -404,7 +406,9 @@ The drain reads one head at a time from all four banks in the same cycle, whethe
 1. It reads the head state (cmd_rd_row = 64), which carries l, m and the empty flag.
 2. From the four head states it forms M, each D_b and the set of banks that take part. It holds the exponent differences and the flags for the rest of the head.
 3. It reads rows 0 to 63. Each row is aligned by D_b, summed and rounded in eight merge lanes and passed to the output stage or staging.
-4. After row 63 it sends the last beat with L, M, the empty flag and the head index. L is formed with the same exponent differences, and the head state may be read a second time for it.
+4. After row 63 it reads the head state a second time and forms L from it with the same exponent differences in merge lane 0. It then sends the last beat with L, M, the empty flag and the head index. The state cannot change between the two reads, because cmd_drain_hold is high.
+
+Two idle cycles separate the first state read from row 0. With the banks idle and res_ready high, the first beat of a result reaches the port 19 cycles after the FINISH is accepted, the 65 beats of a head leave in 65 consecutive cycles, and head 1 begins 4 cycles after the last beat of head 0.
 
 Reading both heads at once would only queue the second head behind the first, because the result port takes one row per cycle.
 
@@ -574,7 +578,7 @@ Bank area
      - 13
      - 11,539.1
 
-A bank holds 11,539 um2 of macros and about 4,000 um2 of cells after repair (about 26,000 cells). At 54% utilization that needs 15,539 / 0.54, about 29,000 um2. The first outline is about 210 um east to west by 140 um north to south (29,400 um2). The final outline is set at RTL freeze from the placed area after hold repair.
+A bank holds 11,539 um2 of macros and, as planned, about 4,000 um2 of cells after repair (about 26,000 cells). The first synthesis gave more, and the outline follows from the placed area (see the Bukhara-ATTN implementation flow). At 54% utilization that needs 15,539 / 0.54, about 29,000 um2. The first outline is about 210 um east to west by 140 um north to south (29,400 um2). The final outline is set at RTL freeze from the placed area after hold repair.
 
 The die is about 470 um by 300 um. East to west it holds two banks and the spine (210 + 50 + 210 = 470 um). North to south it holds two banks and a channel (140 + 12 + 140 = 292 um), with the rest for the edge pins and the core margin.
 
@@ -598,13 +602,13 @@ The merge latency is counted from the accumulator read in the farthest bank to t
    * - align
      - 1
    * - add and round
-     - 3
+     - 4
    * - output stage
      - 1
    * - Total
-     - 8
+     - 9
 
-This leaves two cycles of margin.
+The fused sum takes four stages after the align stage (add with carry-save compression, carry propagation, normalization, rounding), because normalization and rounding together missed 1.111 ns by about 150 ps on RVT cells. This leaves one cycle of margin. Each bank's exponent shift is subtracted from its terms' exponents ahead of the spine input register.
 
 Result port
 -----------
@@ -614,7 +618,7 @@ The result port has an output delay of 722 ps and res_ready an input delay of 72
 Fill port load
 --------------
 
-In steady state every bank takes one tile of 320 beats per 4,352 cycles, so the four banks need 1,280 beats per 4,352 cycles, a load of 29%. A head pair adds 72 query beats at half rate (144 cycles).
+In steady state every bank takes one tile of 320 beats per 8,704 cycles at LANES = 4, so the four banks need 1,280 beats per 8,704 cycles, a load of 15% (29% at LANES = 8). A head pair adds 72 query beats at half rate (144 cycles).
 
 BIST time
 ---------

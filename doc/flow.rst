@@ -1,0 +1,266 @@
+Implementation flow
+===================
+
+Both levels are synthesized by OpenROAD-flow-scripts and then built by our own Tcl stages in
+OpenROAD. The bank (``attn_bank``) is a hardened partition, and the top (``bukhara_attn``) places
+one bank abstract four times around the spine. Every stage reads the database of the stage before
+it from ``build/<level>/`` and saves its own, so a stage can be rerun alone.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - synthesis
+     - ORFS with ``flow/<level>/config.mk``
+     - ``1_2_yosys.v``
+   * - outline and macros
+     - ``flow/<level>/floorplan.tcl``
+     - ``2_1_floorplan.odb``
+   * - pins
+     - ``flow/<level>/pins.tcl``
+     - ``2_2_pins.odb``
+   * - taps
+     - ``flow/scripts/taps.tcl``
+     - ``2_3_taps.odb``
+   * - power grid
+     - ``flow/<level>/pdn.tcl``
+     - ``2_4_pdn.odb``
+   * - scan swap
+     - ``flow/scripts/scan_swap.tcl``
+     - ``2_floorplan.odb``
+   * - placement, scan stitching, repair
+     - ``flow/scripts/place.tcl``, ``flow/scripts/scan_stitch.tcl``
+     - ``3_1_global.odb``, ``3_2_scan.odb``, ``3_place.odb``
+   * - bank abstract
+     - ``flow/attn_bank/abstract.tcl``
+     - ``attn_bank.lef``, ``attn_bank.lib``
+
+The make targets are ``synth-<level>``, ``floorplan-<level>`` and ``place-<level>``, with
+``synth``, ``floorplan`` and ``place`` for both levels. ``NUM_CORES`` (default 4) sets the
+threads of each run. ``check-floorplan-<level>`` runs ``scripts/check_floorplan.tcl`` on the
+placed database.
+
+Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL = 1`` with a keep size of 0), so cells keep
+their module's name and the cell count can be read per module from
+``build/<level>/reports/synth_stat.txt``. The adder map is left empty and ABC maps for delay at
+the slow corner, with LVT first, then RVT and SLVT. The platform's list of barred cells is
+replaced on make's command line. It still bars scan flops and ``DFFHQx4``, which has no scan
+twin, but it allows the ICG cells that ``clk_gate`` instantiates.
+
+The top synthesizes the bank as a black box. The top's floorplan reads the abstract that the bank
+flow writes from its placed database.
+
+Bank floorplan
+--------------
+
+The bank is drawn in its own R0 frame, with the spine to the east. The macro sizes come from
+the kit's LEF files, and ``floorplan.tcl`` reads them and the side that carries the pins, so the
+same script serves if a macro view changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 10
+     - 7,022
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1
+     - 1,404
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+
+Every macro has its signal pins on one vertical edge in M4, so a macro is only ever placed in
+R0 or mirrored, never rotated. A channel that pins face is 14.04 um wide (260 sites), which keeps
+rows long enough for taps after the 2 um row halo on each side.
+
+From west to east the bank holds:
+
+- ``u_query`` on the outer edge, pins facing east.
+- The query channel of 14.04 um.
+- ``u_acc0`` above and ``u_acc1`` below the bank's middle line, pins facing west into the query
+  channel. The gap between them is also at least 14.04 um, and the query channel opens through it
+  into the center band.
+- Tile buffer 0 (``u_latent0..4``) in a row along the north edge and buffer 1 (``u_latent5..9``)
+  along the south edge. In each row the first and second macros and the third and fourth face
+  each other across a channel, backs abutted, and the fifth faces a channel that opens on the pin
+  band. Every channel opens south or north into the center band, where the lanes sit.
+- The pin band, 20 um wide and free of macros, which holds the 571 pins and their port registers.
+
+The width follows from this row: 1.08 (core margin) + 16.72 + 14.04 + 33.25 + 5 x 16.72 +
+3 x 14.04 + 20 + 1.08, rounded up to sites, gives 212.0 um. The height follows from the area:
+
+   height = (macro area + cell area x growth) / 0.54 / width
+
+where the cell area is the synthesized area after synthesis buffers are removed, and the growth
+of 1.35 covers scan flops (the SDFH cell is 25% larger than DFFHQN), repair, the clock tree and
+hold buffers. The utilization is the specification's 54% of the die area. The height never falls
+below the macro stack (2 x 46.8 + 14.04 + 2.16 = 109.8 um). At placement the utilization is
+therefore a few points under 54%, and ``check_floorplan.tcl`` allows 5 points for the tree and
+hold repair.
+
+The first synthesis of the bank RTL gives 47,183 cells and 5,926 um2 (5,641 um2 once the
+synthesis buffers are removed), well above the planned 26,000 cells and 4,000 um2. The outline
+is then 212.0 x 167.4 um instead of about 210 x 140.
+
+Bank pins
+---------
+
+All 571 signal pins are on the east edge in M4, two tracks apart (0.096 um), from 4.8 um above
+the south corner up to 59.6 um. Because the south banks are mirrored, the south end of every bank
+lies at the die's middle, where the fill broadcast, the drain and the merge meet. The order from
+the south is: ``part_data``, ``part_valid``, the command outputs, ``clk``, the command inputs,
+``fill_*``, ``rst_n``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+Bank port budgets
+-----------------
+
+Every bank input is registered at its pin and every output comes straight from a register, so
+each boundary path is one register in the spine, a wire and one register in the bank. We split
+the period at the bank's pin from these figures (slow corner, 5% derate included):
+
+- Period 1,111 ps less 33 ps of setup uncertainty leaves 1,078 ps.
+- Clock to output of a DFFHQN at about 10 fF is 65 ps, and setup is 15 ps.
+- Inside the bank a port register sits within the 20 um pin band: port buffer and wire 35 ps.
+- At the top the bank pins lie within 66 um of the die's middle line (channel half width 5.4,
+  core margin 1.1 and the pin span of 59.6 um), and the spine is 50 um wide, so the longest wire
+  from a spine register to a bank pin is about 116 um. On M6 and M7 (about 12 ohm/um and
+  0.16 fF/um) with one buffer and one repeater that is about 80 ps.
+- The trees of the two levels are balanced at the top. We allow 100 ps of skew between the
+  spine's registers and the bank's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Outside the bank (ps)
+     - Inside the bank (ps)
+     - Spare (ps)
+     - Budget at the pin (ps)
+   * - input (``fill_*``, ``cmd_*``, ``bist_sel``, ``bist_start``, ``rst_n``)
+     - 65 + 80 + 100 = 245
+     - 35 + 15 = 50
+     - 783
+     - 600
+   * - output (``part_*``, ``cmd_*_done``, ``bist_done``, ``bist_fail``)
+     - 80 + 15 + 100 = 195
+     - 65 + 35 = 100
+     - 783
+     - 600
+
+The budget is the outside share plus about half of the spare, rounded down to 600 ps both ways.
+The bank then keeps about 430 ps of margin on inputs and 380 ps on outputs, and the top about
+350 and 400 ps. The same 600 ps holds in mbist, which runs at the functional clock.
+
+In shift the clock is 10 ns and the top's scan ports have 5 ns outside. The bank's scan pins lie
+about 200 um of wire from the north edge, about 150 ps with repeaters, plus the 100 ps of skew,
+so every bank port gets 5,500 ps in shift and the bank keeps 4,467 ps. The minimum delay is 0 in
+every case, counted like the maximum from the mean clock arrival at the bank's registers.
+
+These budgets stand as ``[[timing.port]]`` entries in ``signoff/attn_bank.toml``.
+
+Top floorplan
+-------------
+
+The die is two bank columns around the 50 um spine: 2 x (2.16 + 212.0) + 50 = 478.4 um wide, and
+2 x (2.16 + 167.4) + 10.8 = 349.9 um high for the present bank outline. The north and south banks are 10.8 um apart (40 rows),
+under the 12 um limit on plain channels. ``u_bank_nw`` is placed R0, ``u_bank_sw`` MX,
+``u_bank_ne`` MY and ``u_bank_se`` R180, so every bank's pins face the spine and one abstract
+serves all four. The die is larger than the first estimate of 470 x 300 um because the bank is.
+
+The banks' pins fill the spine within 66 um of the die's middle, where the merge logic belongs.
+The staging macros ``u_stage0`` and ``u_stage1`` therefore sit just beyond that band, 70 um above
+and below the middle line. Each is mirrored (MY), with its pins facing a 14.04 um channel to the
+east banks and its back 2.7 um from the west banks, whose pins lie elsewhere.
+
+The fill, descriptor, APB and test pins and the clock and reset pins are on the north edge, and
+the result port on the south edge, all in M5 on a 0.192 um pitch centred on the spine.
+
+Clocking
+--------
+
+The clock enters each bank at ``clk`` in the middle of its pin span. At placement the clock is
+ideal, and the timing report gives every macro clock pin a latency of -50 ps, which is the tree
+plan below. This appears only in ``place.tcl``, never in the constraints.
+
+Each macro input must hold for 50 ps, and a bank has 1,406 of them. The macros are therefore
+clocked about 50 ps ahead of the registers around them, from one level up the register tree.
+Before the tree is built the macros' clock pins are taken off the net, the register tree is built
+alone, and the macros are then hung on a buffer one level above the leaves. That keeps the
+macros off the tree builder's separate macro tree, which would clock them far earlier than
+planned. After the tree the constraints are read again, so that the port budgets count from the
+built tree's mean arrival.
+
+Power grid
+----------
+
+In the bank, M1 and M2 carry the rails, and M5 straps 0.12 um wide run north to south on a
+5.4 um pitch, VDD and VSS in pairs. The straps cross every macro, whose VDD and VSS are M4 bars
+across its full width, and connect to them by M4 to M5 vias. The M5 straps are the bank's supply
+pins. The bank's share of the static drop limit is 0.5%.
+
+At the top the spine has M5 straps on a 10.8 um pitch. M6 (0.288 um) and M7 (0.544 um) straps
+run on a 21.6 um pitch over the whole die and reach each bank's M5 pins from M6. M8 and M9 carry
+a mesh of 1.6 um straps with a VDD and a VSS strap every 25 um, so each rail has a strap every
+50 um. The top's share of the drop is 1.5%.
+
+The mesh is fed at bumps, not at every strap. VDD and VSS bumps each lie on a 50 um grid, the VSS
+grid offset by 25 um in both directions, and each bump is a 16 um pad over its rail's M9 strap.
+The sign-off drop analysis takes as sources the points on that strap under each pad.
+
+Scan
+----
+
+The RTL has the scan ports, with ``scan_out`` tied low and ``scan_in`` unread. After the power
+grid, ``scan_swap.tcl`` rebuilds each DFFHQN as the SDFH of the same drive and Vt under the same
+name and ties its SE to ``scan_en``. After global placement ``scan_stitch.tcl`` orders the scan
+flops by location and stitches them:
+
+- The flops are split into bands of equal count across the scan ports' edge (eight in each
+  bank, four at the spine).
+- Each band is walked away from the ports along one half and back along the other, so a chain
+  starts and ends at its ports.
+- A chain takes a ``scan_in`` bit that drives nothing and a ``scan_out`` bit that is tied off.
+  The last flop drives ``scan_out`` through a buffer.
+- A chain never ends on a synchronizer's first stage (``SCAN_NO_END``). Such a flop trades
+  places with the flop before it.
+
+The chain lengths differ by one flop at most. The scan flops have QN only, so every chain
+inverts at each stage. The bank's chains connect straight to the top's ``scan_in[31:0]`` and
+``scan_out[31:0]``, and the spine's four chains take bits 32 to 35.
+
+Checks
+------
+
+The place stage stops with a non-zero exit on any of these:
+
+- a pattern in the constraints that matches nothing
+- an unconstrained endpoint or an unclocked register (``check_setup``)
+- an illegal placement (``check_placement``), or a macro that is not fixed, rotated, outside the
+  die or overlapping another
+- a supply pin that is not on its supply net, or a power grid that ``check_power_grid`` rejects
+
+``scripts/check_floorplan.tcl`` holds the placed design and ``flow/<level>/config.mk`` to the
+floorplan and scan targets:
+
+- bank utilization between 49% and 54% of the die area at placement
+- at least 14 um in front of every macro's pin edge, and between the accumulators
+- a spine-facing band of at least 20 um without macros
+- every bank signal pin on the spine-facing edge, and the bank's supply pins on M5
+- routing up to M5 in the bank and M7 at the top
+- macros in R0 or a mirror, the banks in their orientations, plain channels of at most 12 um
+  between the north and south banks, the top's pins on their edges
+- the chain count, every scan flop in exactly one chain, each chain within 10% of the mean, and
+  no chain ending on a synchronizer's first stage
