@@ -1,0 +1,107 @@
+# Times in ps, capacitance in fF
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+set shifting [expr {$mode eq "shift"}]
+
+# CLOCKS
+set clk_period 1111
+if {$shifting} { set clk_period 10000 }
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 33 [get_clocks {clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The fakeram views are typical only, so the staging macros carry 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# MODES
+# test_mode selects clk for the APB domain at u_apb_clk_mux and opens every clock gate;
+# scan_en selects the chains. Both are held in every mode.
+set_case_analysis $shifting [get_ports test_mode]
+set_case_analysis $shifting [get_ports scan_en]
+
+# In mbist the BIST select from u_mbist is held at 1, so the staging macros are timed from
+# spine_bist. The timer carries no constant through a flip-flop, so the value is set on the
+# register output that drives the banks' bist_sel pins, through any buffers and inverters.
+if {$mode eq "mbist"} {
+  set value 1
+  set pin [get_pins u_bank_nw/bist_sel]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set reference [get_property $cell ref_name]
+    if {[string match INV* $reference]} {
+      set value [expr {!$value}]
+    } elseif {![string match BUF* $reference]} {
+      break
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  set_case_analysis $value $driver
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# CLOCK DOMAIN CROSSINGS
+# clk and apb_clk meet only in spine_apb, through sync_2ff and data held under a
+# synchronized handshake. Each crossing is bounded to one main period without clock
+# latency, and its hold check is dropped because the two clocks have no fixed phase.
+if {!$shifting} {
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+}
+
+# RESETS
+# Both resets are asynchronous at the pins and enter a sync_2ff in their own domain, so each
+# gets the same bound as a crossing and no hold check.
+set main_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival [expr {$shifting ? "clk" : "apb_clk"}]]
+set_input_delay {*}$main_clock 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock 0 [get_ports apb_rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
+# PORT BUDGETS
+# In shift every functional port gets half the 10 ns period.
+proc budget {ports inside_clock max} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+  if {[llength $inputs]} {
+    set_input_delay {*}$inside_clock -max $max $inputs
+    set_input_delay {*}$inside_clock -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$inside_clock -max $max $outputs
+    set_output_delay {*}$inside_clock -min 0 $outputs
+  }
+}
+
+# Fill and descriptors, north edge
+budget {fill_valid fill_ready fill_data[*]} $main_clock [expr {$shifting ? 5000 : 500}]
+budget {desc_valid desc_ready desc_data[*]} $main_clock [expr {$shifting ? 5000 : 444}]
+
+# APB, north edge
+budget {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr} \
+  $apb_clock 5000
+
+# Result, south edge
+budget {res_valid res_ready res_last res_data[*]} $main_clock [expr {$shifting ? 5000 : 722}]
+
+# Test pins, north edge
+# Outside shift the scan ports carry nothing, so they take half the period.
+budget {test_mode scan_en scan_in[*] scan_out[*]} $main_clock [expr {$shifting ? 5000 : 555}]

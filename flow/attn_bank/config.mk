@@ -1,0 +1,62 @@
+export PLATFORM    = asap7
+export DESIGN_NAME = attn_bank
+export DESIGN_NICKNAME = attn_bank
+
+# SOURCES
+# The spine's own files stay out, so that the bank builds while they change.
+BANK_RTL ?= $(filter-out $(PROJECT_ROOT)/rtl/bukhara_attn.sv $(PROJECT_ROOT)/rtl/spine_%.sv, \
+              $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(BANK_RTL)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/attn_bank.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# SYNTHESIS
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 54
+export CELL_GROWTH        = 1.35
+export TREE_RESERVE       = 5
+export CORE_MARGIN        = 1.08
+export MACRO_CHANNEL      = 14.04
+export PIN_BAND           = 20
+export PIN_START          = 4.8
+export PIN_PITCH          = 0.096
+export MACRO_ROW_HALO     = 2
+export TAP_DISTANCE       = 25
+export M5_STRAP_PITCH     = 5.4
+
+# SCAN
+export SCAN_CHAINS    = 8
+export SCAN_PORT_EDGE = east
+export SCAN_NO_END    =
+
+# PLACEMENT
+export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+export PLACE_DENSITY      = 0.60
+export CELL_PAD           = 1
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M5
+
+# CLOCK TREE
+export CTS_BUFFER    = BUFx12f_ASAP7_75t_L
+export SETUP_MARGIN  = 10
+export HOLD_MARGIN   = 10
+
+# ROUTING
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_SLACK_LIMIT  = 50
+export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,0 +1,107 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_netlist 1_2_yosys.v
+
+# Synthesis buffers high fanout nets as long chains, so they go here and placement rebuffers.
+remove_buffers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+set channel $::env(MACRO_CHANNEL)
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# MACRO SIZES AND PIN EDGES
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+# The orientation that turns a macro's pin edge toward the given side.
+proc facing {master_name side} {
+  set master [[ord::get_db] findMaster $master_name]
+  set west 0
+  set east 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    set box [$mterm getBBox]
+    if {[$box xMin] == 0} { incr west } elseif {[$box xMax] == [$master getWidth]} { incr east }
+  }
+  if {$west > 0 && $east > 0} { error "$master_name has pins on both vertical edges" }
+  set pin_edge [expr {$west > 0 ? "west" : "east"}]
+  return [expr {$pin_edge eq $side ? "R0" : "MY"}]
+}
+
+lassign [macro_size fakeram_256x64] latent_width latent_height
+lassign [macro_size fakeram_256x128] query_width query_height
+lassign [macro_size fakeram7_64x256] acc_width acc_height
+
+# COLUMNS, WEST TO EAST
+# Query on the outer edge facing east, the accumulators facing it across the query channel.
+set margin $::env(CORE_MARGIN)
+set query_x $margin
+set acc_x [snap [expr {$query_x + $query_width + $channel}] $site_width]
+
+# Tile buffer rows: facing pairs around a channel, backs abutted, the fifth macro facing the pin band.
+set column_x [snap [expr {$acc_x + $acc_width}] $site_width]
+set latent_x {}
+set latent_side {}
+foreach slot {0 1 2 3 4} {
+  lappend latent_x $column_x
+  if {$slot % 2 == 0} {
+    lappend latent_side east
+    set column_x [snap [expr {$column_x + $latent_width + $channel}] $site_width]
+  } else {
+    lappend latent_side west
+    set column_x [snap [expr {$column_x + $latent_width}] $site_width]
+  }
+}
+set macro_east [expr {[lindex $latent_x end] + $latent_width + $channel}]
+set die_width [snap [expr {$macro_east + $::env(PIN_BAND) + $margin}] $site_width]
+
+# OUTLINE FROM AREA
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set planned_area [expr {($macro_area + $cell_area * $::env(CELL_GROWTH)) / ($::env(TARGET_UTILIZATION) / 100.0)}]
+set minimum_height [expr {max($query_height, 2 * $acc_height + $channel, 2 * $latent_height + $channel) + 2 * $margin}]
+set die_height [snap [expr {max($planned_area / $die_width, $minimum_height)}] $row_height]
+puts [format "macros %.0f um2, synthesized cells %.0f um2, growth %.2f, outline %.3f x %.3f um" \
+  $macro_area $cell_area $::env(CELL_GROWTH) $die_width $die_height]
+
+# The core keeps a margin of a few rows inside the die, so the outer rails keep their vias.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# MACRO PLACEMENT
+proc place_on_rows {name x y orientation {round floor}} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "macro $name not found" }
+  set nudge [expr {$round eq "floor" ? 1e-6 : -1e-6}]
+  set y [expr {[tcl::mathfunc::$round [expr {$y / $::row_height + $nudge}]] * $::row_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set middle [expr {$die_height / 2.0}]
+place_on_rows u_query/u_macro $query_x [expr {$middle - $query_height / 2.0}] [facing fakeram_256x128 east]
+place_on_rows u_acc0/u_macro $acc_x [expr {$middle + $channel / 2.0}] [facing fakeram7_64x256 west] ceil
+place_on_rows u_acc1/u_macro $acc_x [expr {$middle - $channel / 2.0 - $acc_height}] [facing fakeram7_64x256 west]
+
+foreach slot {0 1 2 3 4} {
+  set x [lindex $latent_x $slot]
+  set orientation [facing fakeram_256x64 [lindex $latent_side $slot]]
+  place_on_rows u_latent$slot/u_macro $x [expr {$die_height - $margin - $latent_height}] $orientation
+  place_on_rows u_latent[expr {$slot + 5}]/u_macro $x $margin $orientation
+}
+
+save_stage 2_1_floorplan.odb

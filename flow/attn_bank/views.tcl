@@ -1,0 +1,24 @@
+set corner $::env(VIEW_CORNER)
+set corners [list $corner $corner]
+set clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+
+# write_timing_model counts the clock port's driving cell into every arc, which would make
+# the top read hold from the bank about 25 ps too kindly. The constraints are therefore read
+# with set_driving_cell kept off the clock port.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set kept {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ne "clk"} { lappend kept $port }
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+}
+load_stage 6_final.odb
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
+
+# VIEWS
+write_timing_model -library_name attn_bank_$corner -cell_name attn_bank $build/attn_bank_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build/attn_bank.lef
+report_clock_latency -digits 1

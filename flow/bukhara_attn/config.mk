@@ -1,0 +1,57 @@
+export PLATFORM    = asap7
+export DESIGN_NAME = bukhara_attn
+export DESIGN_NICKNAME = bukhara_attn
+
+# SOURCES
+# The bank is a hardened block here. The reader still resolves every module name below it,
+# so its files and macro views are read, and nothing of it is synthesized.
+TOP_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+export VERILOG_FILES    = $(TOP_RTL)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/bukhara_attn.sdc
+export SYNTH_BLACKBOXES = attn_bank
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export HARDENED_LEFS   = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank/attn_bank.lef
+export HARDENED_LIBS   = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank/attn_bank.lib
+
+# SYNTHESIS
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# FLOORPLAN
+export CORE_MARGIN    = 2.16
+export SPINE_WIDTH    = 50
+export BANK_CHANNEL   = 10.8
+export MACRO_CHANNEL  = 14.04
+export STAGE_OFFSET   = 70
+export PIN_PITCH      = 0.192
+export MACRO_ROW_HALO = 2
+export TAP_DISTANCE   = 25
+
+# POWER
+export M5_STRAP_PITCH = 10.8
+export MESH_PITCH     = 21.6
+export BUMP_PITCH     = 50
+
+# SCAN
+export SCAN_CHAINS    = 4
+export SCAN_PORT_EDGE = north
+export SCAN_NO_END    = *capture*
+
+# PLACEMENT
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+export PLACE_DENSITY     = 0.60
+export CELL_PAD          = 1
+export PORT_BUFFER       = BUFx4_ASAP7_75t_L
+export MAX_WIRE_LENGTH   = 80
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,66 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_netlist 1_2_yosys.v
+
+# Synthesis buffers high fanout nets as long chains, so they go here and placement rebuffers.
+remove_buffers
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+set margin $::env(CORE_MARGIN)
+set channel $::env(MACRO_CHANNEL)
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+# OUTLINE
+# Two bank columns around the spine, the north and south banks a plain channel apart.
+lassign [macro_size attn_bank] bank_width bank_height
+lassign [macro_size fakeram7_64x256] stage_width stage_height
+set spine [snap $::env(SPINE_WIDTH) $site_width]
+set die_width [snap [expr {2 * ($margin + $bank_width) + $spine}] $site_width]
+set die_height [snap [expr {2 * ($margin + $bank_height) + $::env(BANK_CHANNEL)}] $row_height]
+puts [format "bank %.3f x %.3f um, die %.3f x %.3f um" $bank_width $bank_height $die_width $die_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# BANKS
+# One abstract serves all four: the east pair mirrors the west pair about the spine, and
+# the south bank mirrors the north one, so every bank's pins face the spine.
+set west_x $margin
+set east_x [expr {$die_width - $margin - $bank_width}]
+set south_y $margin
+set north_y [expr {$die_height - $margin - $bank_height}]
+foreach {name x y orientation} [list \
+  u_bank_nw $west_x $north_y R0 \
+  u_bank_sw $west_x $south_y MX \
+  u_bank_ne $east_x $north_y MY \
+  u_bank_se $east_x $south_y R180] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# STAGING MACROS
+# The banks' pins meet within about 66 um of the die's middle, where the merge sits, so the
+# staging macros go just beyond that band, backs to the west banks, pins facing the spine.
+set spine_x [expr {$margin + $bank_width}]
+set middle [expr {$die_height / 2.0}]
+set stage_x [snap [expr {$spine_x + $spine - $channel - $stage_width}] $site_width]
+set stage_offset [snap $::env(STAGE_OFFSET) $row_height]
+place_macro -macro_name u_stage0/u_macro -location [list $stage_x [expr {$middle + $stage_offset}]] -orientation MY
+place_macro -macro_name u_stage1/u_macro \
+  -location [list $stage_x [expr {$middle - $stage_offset - $stage_height}]] -orientation MY
+foreach name {u_stage0/u_macro u_stage1/u_macro} {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+save_stage 2_1_floorplan.odb

@@ -1,0 +1,88 @@
+FLOW_HOME    ?= /opt/orfs/flow
+PROJECT_ROOT := $(CURDIR)
+NUM_CORES    ?= 4
+BUILD_ROOT   ?= build
+
+# The platform bars ICG*, which the RTL's clock gates need, and DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+  RESULTS_DIR=$(PROJECT_ROOT)/$(BUILD_ROOT)/$(1) LOG_DIR=$(PROJECT_ROOT)/$(BUILD_ROOT)/$(1)/logs \
+  REPORTS_DIR=$(PROJECT_ROOT)/$(BUILD_ROOT)/$(1)/reports OBJECTS_DIR=$(PROJECT_ROOT)/$(BUILD_ROOT)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
+
+stage = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stage.mk \
+  LEVEL=$(1) STAGE=$(2) PROJECT_ROOT=$(PROJECT_ROOT) BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place
+synth: synth-attn_bank synth-bukhara_attn
+floorplan: floorplan-attn_bank floorplan-bukhara_attn
+place: place-attn_bank place-bukhara_attn
+
+# BANK
+.PHONY: synth-attn_bank floorplan-attn_bank place-attn_bank abstract-attn_bank
+synth-attn_bank:
+	$(call orfs,attn_bank) $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank/1_2_yosys.v
+
+floorplan-attn_bank: synth-attn_bank
+	$(call stage,attn_bank,floorplan)
+	$(call stage,attn_bank,pins)
+	$(call stage,attn_bank,taps)
+	$(call stage,attn_bank,pdn)
+	$(call stage,attn_bank,scan_swap)
+
+place-attn_bank: floorplan-attn_bank
+	$(call stage,attn_bank,place)
+
+abstract-attn_bank: place-attn_bank
+	$(call stage,attn_bank,abstract)
+
+.PHONY: cts-attn_bank route-attn_bank gds-attn_bank views-attn_bank
+cts-attn_bank: place-attn_bank
+	$(call stage,attn_bank,cts)
+
+route-attn_bank: cts-attn_bank
+	$(call stage,attn_bank,route)
+
+gds-attn_bank: route-attn_bank
+	$(call stage,attn_bank,gds)
+
+# Each corner's view is written in a session of its own, since a session with several
+# corners gives every view the slow corner's clock to output.
+views-attn_bank: route-attn_bank
+	$(call stage,attn_bank,views) VIEW_CORNER=SS
+	$(call stage,attn_bank,views) VIEW_CORNER=TT
+	$(call stage,attn_bank,views) VIEW_CORNER=FF
+
+# TOP
+# The top places the bank's abstract, written from its placed database. The abstract is a file
+# target so that the top's stages rerun neither the bank's flow nor an abstract that is newer
+# than the bank's placement.
+BANK_ABSTRACT = $(BUILD_ROOT)/attn_bank/attn_bank.lib
+
+$(BANK_ABSTRACT): $(BUILD_ROOT)/attn_bank/3_place.odb $(PROJECT_ROOT)/flow/attn_bank/abstract.tcl
+	$(call stage,attn_bank,abstract)
+
+.PHONY: synth-bukhara_attn floorplan-bukhara_attn place-bukhara_attn
+synth-bukhara_attn:
+	$(call orfs,bukhara_attn) $(PROJECT_ROOT)/$(BUILD_ROOT)/bukhara_attn/1_2_yosys.v
+
+floorplan-bukhara_attn: synth-bukhara_attn $(BANK_ABSTRACT)
+	$(call stage,bukhara_attn,floorplan)
+	$(call stage,bukhara_attn,pins)
+	$(call stage,bukhara_attn,taps)
+	$(call stage,bukhara_attn,pdn)
+	$(call stage,bukhara_attn,scan_swap)
+
+place-bukhara_attn: floorplan-bukhara_attn
+	$(call stage,bukhara_attn,place)
+	for mode in func shift mbist; do SIGNOFF_MODE=$$mode $(call stage,bukhara_attn,modes) || exit 1; done
+
+# CHECKS
+.PHONY: check-floorplan-attn_bank check-floorplan-bukhara_attn
+check-floorplan-attn_bank:
+	LEVEL=attn_bank BUILD_ROOT=$(BUILD_ROOT) openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+check-floorplan-bukhara_attn:
+	LEVEL=bukhara_attn BUILD_ROOT=$(BUILD_ROOT) openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl

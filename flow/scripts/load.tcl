@@ -1,0 +1,73 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+suppress_message STA 1212
+
+proc cell_libraries {process} {
+  set libraries {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {part version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      lappend libraries {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${part}_${vt}_${process}_nldm_${version}.lib*]
+    }
+  }
+  return $libraries
+}
+
+# Placement is judged at the slow corner alone. Stages that repair hold set ::corners
+# (corner name and process) before sourcing this file, and the fakerams' one typical view
+# serves every corner.
+if {[info exists ::corners]} {
+  if {[info exists ::env(HARDENED_LIBS)]} { error "the hardened blocks have no view for each corner" }
+  define_corners {*}[dict keys $::corners]
+  dict for {corner process} $::corners {
+    foreach lib [concat [cell_libraries $process] $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [cell_libraries SS] $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+  if {[info exists ::env(HARDENED_LIBS)]} {
+    foreach lib $::env(HARDENED_LIBS) {
+      read_liberty $lib
+    }
+  }
+}
+
+# A pattern that matches nothing is only a warning to the timer, so the names are kept for the checks.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set ::sdc_unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
+  source $::platform/setRC.tcl
+}
+
+proc load_netlist {netlist} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  if {[info exists ::env(HARDENED_LEFS)]} {
+    foreach lef $::env(HARDENED_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_verilog $::build/$netlist
+  link_design $::env(DESIGN_NAME)
+  read_constraints
+}
+
+proc load_stage {database} {
+  read_db $::build/$database
+  read_constraints
+}
+
+proc save_stage {database} {
+  write_db $::build/$database
+  puts "saved $database"
+}

@@ -1,0 +1,54 @@
+include = "signoff/attn_bank.limits.toml"
+design = "designs/attn_bank.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_bank.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/attn_bank.sdc"]
+
+[files]
+synth = "build/attn_bank/1_2_yosys.v"
+odb = "build/attn_bank/6_final.odb"
+gds = "build/attn_bank/6_final.gds"
+
+# Port budgets of the partition, derived in the flow notes (Implementation flow, section Bank port budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/bench_fault_pkg.sv", "models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/bench_fault_pkg.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/bench_fault_pkg.sv", "models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
