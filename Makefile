@@ -4,7 +4,8 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 -include tests/tests.mk
 
-.PHONY: all lint model-check function early-attn_bank early-bukhara_attn ci ci-bank ci-top picture-attn_bank picture-bukhara_attn clean
+
+.PHONY: all lint model-check function early-attn_bank early-bukhara_attn ci ci-bank ci-top clean
 
 all: place check-floorplan-attn_bank
 
@@ -32,6 +33,10 @@ early-attn_bank:
 early-bukhara_attn:
 	signoff run signoff/bukhara_attn.toml --early $(BUILD_ROOT)/bukhara_attn/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/bukhara_attn.early
 
+# OWN CHECKS
+check-slvt-%:
+	DATABASE=$(BUILD_ROOT)/$*/$(or $(STAGE_DB),3_place.odb) openroad -no_splash -threads 1 -exit scripts/check_slvt.tcl
+
 # PICTURES
 picture-%:
 	DATABASE=$(BUILD_ROOT)/$*/3_place.odb BOXES=$(BUILD_ROOT)/$*/place_boxes.txt \
@@ -44,6 +49,7 @@ ci: function ci-bank ci-top
 
 ci-bank: place-attn_bank
 	$(MAKE) check-floorplan-attn_bank
+	$(MAKE) check-slvt-attn_bank
 	$(MAKE) early-attn_bank
 
 ci-top: synth-bukhara_attn

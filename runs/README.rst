@@ -1,0 +1,58 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 ps setup uncertainty, and before the clock tree it is ideal-clock slack. A record of each run is in the file named by its number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - 01
+     - bank
+     - synthesis (LANES 8, then 4 and 8)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,926 (first)
+     - 47,183, then 34,142 / 41,157
+   * - 02
+     - bank, LANES 8
+     - placement (three runs)
+     - -166.6, -25.4, +3.3
+     - -18,837, -136.9, 0
+     - -8.7 (SS, ideal)
+     - not run
+     - not run
+     - 35,489 die
+     - 45,233
+   * - 03
+     - bank, LANES 4
+     - placement
+     - +0.5
+     - 0
+     - -8.8 (SS, ideal)
+     - not run
+     - not run
+     - 31,376 die
+     - 32,836
+   * - 04
+     - own checks
+     - bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

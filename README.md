@@ -1,0 +1,83 @@
+# Bukhara-ATTN
+
+Bukhara-ATTN is a latent-compressed decode attention engine for an inference accelerator. It computes absorbed-form attention for two query heads over a sequence of latent tokens (512 FP8 E4M3 values and a 64-value BF16 rotary key per token), split over four identical bank partitions (`attn_bank`) that keep partial softmax state. A central spine (`bukhara_attn`) feeds the banks, merges their results with an exponent-shift rescale and sends each head's unnormalized vector and softmax sum to the up-projection array. The block is implemented in ASAP7 at 900 MHz (1.111 ns), signed off at SS, 0.63 V, 100 C with 5% OCV, with 54 SRAM macros, memory BIST over APB and scan in both levels.
+
+![Placed bank partition](runs/pictures/attn_bank_place.png)
+
+The picture shows the placed bank at LANES = 4 (run 03): the 13 macros drawn from their LEF sizes, tile buffer 0 along the north edge, buffer 1 along the south edge, the query and accumulator macros at the outer end and the pins on the spine-facing (east) edge.
+
+**Status: not signed off.** The design is built through placement at both levels. Clock trees, routing, GDS and the full sign-off run are open. The figures below come from commit `COMMIT` and name the run that made them.
+
+## Targets and results
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Main clock, setup at SS (bank) | 1.111 ns | worst slack +0.5 ps after placement, ideal clocks | 03 |
+| Main clock, setup at SS (top) | 1.111 ns | TOPFIG | 04 |
+| Hold at FF | 8 ps uncertainty | not run (needs the clock tree) | |
+| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
+| BIST run length | under 40,000 cycles | 5,185 | bench mbist |
+| Merge latency | at most 10 cycles | MERGEFIG | merge latency check |
+| Bank utilization | 54% of die area | 51.8% after placement (212 x 148 um) | 03 |
+| Channels between banks | at most 12 um | CHANFIG | 04 |
+| SLVT share | at most 35% | bank 29.8% after placement | 03 |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 chains of 603 to 604 flops; spine SPINECHAINS | 03, 04 |
+| Static IR drop | 2% per rail (0.5% bank, 1.5% top) | not run | |
+| Macro path setup slack | 60 ps with BIST and scan | not run (needs the clock tree) | |
+| Cells | about 26,000 per bank, 16,000 spine | bank 34,142, spine SPINECELLS after synthesis | 01, 04 |
+| Testbench, coverage, mutants | pass | 11 runs pass; coverage and mutant bars pass with 3 survivors | function |
+
+## What is closed and what is open
+
+Closed:
+
+- Specification, interface and design review (doc/).
+- Bit-exact reference model with its real-valued check (`make model-check`).
+- RTL of both levels at full size, with LANES = 4 chosen from the first synthesis (run 01).
+- Self-checking testbench, 11 runs, passing under `signoff`, with coverage and mutants.
+- Constraints for the func, shift and mbist modes, and the flow through placement on the designed floorplan.
+
+Open:
+
+- Clock trees, routing, antenna repair, GDS and the bank abstract from the routed database.
+- Full `signoff run` at both levels, flat timing, IR drop and the macro-path margin.
+- Scan shift simulation and the four-state reset simulation on the final netlists.
+- Mutant survivors (see signoff/pending and runs/).
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command, which is the only judge of sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with read_slang), Verilator 5, Icarus Verilog 12 or later, KLayout, Python 3 and GNU make. The ASAP7 platform of OpenROAD-flow-scripts provides the cells and the fakeram macros; no kit file is kept here.
+
+## Use
+
+The test command is `bash .ci/run`. It runs the testbench with coverage and mutants, the bank's flow through placement with the floorplan and SLVT checks, and the early sign-off of both levels.
+
+| Target | What it does |
+|---|---|
+| `make function` | testbench, coverage and mutants through `signoff` |
+| `make model-check` | the reference model's own check |
+| `make synth-attn_bank place-attn_bank` | the bank through placement in build/attn_bank |
+| `make synth-bukhara_attn place-bukhara_attn` | the top through placement in build/bukhara_attn (needs the bank abstract) |
+| `make check-floorplan-attn_bank` | utilization, channels, pin sides, macro orientation, layers and chains |
+| `make check-slvt-attn_bank` | SLVT share of the placed cells |
+| `make merge-latency` | merge latency from the accumulator read to the result port |
+| `make reset-x` | four-state reset simulation in Icarus |
+| `make early-attn_bank early-bukhara_attn` | the early sign-off checks of the constraints and taps |
+
+`build/` is where every result goes; it may be a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| model/ | the bit-exact reference model and its check |
+| models/ | simulation models of the three SRAM macros |
+| tb/ | the top-level testbench |
+| tests/ | the project's own checks that `signoff` does not make |
+| constraints/ | SDC of both levels, one file per level covering the three modes |
+| flow/ | ORFS configuration and the project's Tcl stages |
+| signoff/ | sign-off configurations, locked limits and the pending list |
+| scripts/ | floorplan and SLVT checks |
+| doc/ | specification, interface, design review and flow notes |
+| runs/ | the run table, run records and pictures |
