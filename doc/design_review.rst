@@ -49,7 +49,7 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - medium
      - A clock gate whose enable flop started at 0 passed no edge during reset, so the synchronous reset never reached the flops behind it. Their random state could commit a write to a random accumulator row in gate-level simulation.
      - The enable of every clock gate includes its domain's synchronized reset.
-     - gate-level simulation of the sign-off run from random and all-ones starts, and the four-state reset simulation
+     - gate-level simulation of the sign-off run from random and all-ones starts (not run yet). The four-state reset simulation checks the control outputs after reset but does not show this case, because no flop behind a clock gate in this RTL has a reset of its own
    * - R8
      - medium
      - The 13 macros did not fit the 190 x 150 um bank as arranged. The query macro (84 um) did not fit the 66 um band, and two outer columns left 0.4 um for the pin-side band.

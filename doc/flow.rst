@@ -36,14 +36,31 @@ Stages
    * - placement, scan stitching, repair
      - ``flow/scripts/place.tcl``, ``flow/scripts/scan_stitch.tcl``
      - ``3_1_global.odb``, ``3_2_scan.odb``, ``3_place.odb``
-   * - bank abstract
+   * - bank abstract for the top's floorplan
      - ``flow/attn_bank/abstract.tcl``
      - ``attn_bank.lef``, ``attn_bank.lib``
+   * - bank clock tree and repair
+     - ``flow/attn_bank/cts.tcl``
+     - ``4_1_tree.odb``, ``4_cts.odb``
+   * - routing, fill, netlist and parasitics
+     - ``flow/scripts/route.tcl``
+     - ``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+   * - GDS and layout picture
+     - ``flow/scripts/gds.tcl``, ``flow/scripts/picture.py``
+     - ``6_final.def``, ``6_final.gds``, ``attn_bank_route.png``
+   * - bank views from the routed database
+     - ``flow/attn_bank/views.tcl``
+     - ``attn_bank.lef``, ``attn_bank_SS.lib``, ``attn_bank_TT.lib``, ``attn_bank_FF.lib``
 
 The make targets are ``synth-<level>``, ``floorplan-<level>`` and ``place-<level>``, with
-``synth``, ``floorplan`` and ``place`` for both levels. ``NUM_CORES`` (default 4) sets the
-threads of each run. ``check-floorplan-<level>`` runs ``scripts/check_floorplan.tcl`` on the
-placed database.
+``synth``, ``floorplan`` and ``place`` for both levels. The bank continues with
+``cts-attn_bank``, ``route-attn_bank``, ``gds-attn_bank`` and ``views-attn_bank``.
+``NUM_CORES`` (default 4) sets the threads of each run. ``check-floorplan-<level>`` runs
+``scripts/check_floorplan.tcl`` on the placed database.
+
+The stages from the clock tree on load the slow and the fast corner together (SS and FF
+Liberty of the cells, and the fakerams' single typical view in both), so that setup is repaired
+at SS and hold at FF in one session. The constraints derate the fakerams by 10% for that reason.
 
 Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL = 1`` with a keep size of 0), so cells keep
 their module's name and the cell count can be read per module from
@@ -196,12 +213,54 @@ ideal, and the timing report gives every macro clock pin a latency of -50 ps, wh
 plan below. This appears only in ``place.tcl``, never in the constraints.
 
 Each macro input must hold for 50 ps, and a bank has 1,406 of them. The macros are therefore
-clocked about 50 ps ahead of the registers around them, from one level up the register tree.
-Before the tree is built the macros' clock pins are taken off the net, the register tree is built
-alone, and the macros are then hung on a buffer one level above the leaves. That keeps the
-macros off the tree builder's separate macro tree, which would clock them far earlier than
-planned. After the tree the constraints are read again, so that the port budgets count from the
-built tree's mean arrival.
+clocked ahead of the registers around them, from one level up the register tree. ``cts.tcl``
+builds the bank's tree in these steps:
+
+- The macros' clock pins are taken off the net, and the tree builder builds the register tree
+  alone from ``BUFx12f`` (LVT) with sink clustering. Clock wires are estimated as M5 (19 ohm/um)
+  instead of the platform's 51 ohm/um, since the tree is routed high.
+- The tree builder puts the 73 clock gates on a branch of their own and balances the gated
+  registers against the free ones with delay buffers, about 18 ps each at SS. It misses by up to
+  60 ps for some gates. Each gate is then moved up its delay chain, or given more delay buffers,
+  until the mean latency of its registers is within half a step of the free registers' mean.
+- Each macro gets a ``BUFx12f`` of its own beside its clock pin, fed from the free tree two
+  levels above the registers nearest the macro. The macro then sees one buffer where those
+  registers see two. A macro pin (25 fF) put straight on a tree net slowed that net, and every
+  register below it, by up to 200 ps.
+- The constraints are read again, so that the port budgets count from the built tree's mean
+  arrival, and setup and hold are repaired with SS and FF loaded (``SETUP_MARGIN`` 10 ps,
+  ``HOLD_MARGIN`` 6 ps). Hold repair may use the platform's delay cells (``HB*xp67``), which the
+  flow's list of barred cells otherwise excludes.
+
+Routing
+-------
+
+``route.tcl`` routes the bank on M2 to M5 with the platform's capacity reduction of 25% on
+every layer. Global routing must finish without overflow, and the stage stops otherwise, after
+saving ``5_1_grt_failed.odb`` and the congestion report. Setup and hold are repaired again on
+the global routes at both corners. Detailed routing starts only if the worst setup slack at SS
+and the worst hold slack at FF are both within 50 ps of zero (``ROUTE_SLACK_LIMIT``), because it
+takes most of the stage's time.
+
+The kit's technology LEF has no antenna rules and the library has no diode, so there is nothing
+to repair. ``check_antennas`` still runs after detailed routing. The rows are filled with
+``FILLER`` and ``FILLERxp5`` cells only, since decap cells placed after routing can break
+spacing to the wires. The database is written before extraction, which drops the router's
+patches, and the SPEF comes from OpenRCX with the platform's rules.
+
+``gds.tcl`` writes the DEF and streams it with KLayout and the platform's layer table. The
+``.lyt`` names its LEF files relative to the DEF, and a LEF that is not found only costs the GDS
+its vias with a warning, so the ``.lyt`` is written beside the DEF. The kit has no layout for the
+fakerams, which stay empty cells in the GDS.
+
+Bank views
+----------
+
+``views.tcl`` writes the LEF and one Liberty view per corner (SS, TT and FF) from the routed
+database and its SPEF, each in an OpenROAD session of its own. With several corners loaded,
+every view would get the slow corner's clock to output and hide hold misses at the top.
+``write_timing_model`` also counts the clock port's driving cell into every arc, so the
+constraints are read with ``set_driving_cell`` kept off ``clk`` in this stage.
 
 Power grid
 ----------

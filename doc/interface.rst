@@ -302,7 +302,7 @@ Registers are 32 bits wide at byte addresses on apb_paddr[11:0].
    * - 0x000
      - INFO
      - RO
-     - reads 0x00360408
+     - reads 0x00360404
    * - 0x004
      - STATUS
      - RO
@@ -338,7 +338,7 @@ INFO
      - Value
    * - [7:0]
      - lanes
-     - 8
+     - 4 (the value of LANES)
    * - [15:8]
      - banks
      - 4

@@ -63,9 +63,22 @@ module spine_apb (
     end
   end
 
+  // APB RESET SEEN FROM THE MAIN DOMAIN
+  // The request lines are ignored while the APB domain is in reset, because its flops are not yet
+  // reset when the main domain may already be running, and an unknown request would start BIST.
+  logic apb_active;
+
+  sync_2ff u_apb_active_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (apb_rst_n),
+    .q     (apb_active)
+  );
+
   // MAIN DOMAIN START ANSWER
   logic start_request;                   // apb_clk domain
   logic start_request_sync;
+  logic start_request_seen;
   logic start_armed;                     // the request line has been seen low since reset
   logic start_waiting;
   logic start_ack;
@@ -80,8 +93,9 @@ module spine_apb (
     .q     (start_request_sync)
   );
 
+  assign start_request_seen = start_request_sync && apb_active;
   assign answer_done = start_waiting && start_done;
-  assign answer_refused = !start_waiting && !start_ack && start_request_sync && !start_armed;
+  assign answer_refused = !start_waiting && !start_ack && start_request_seen && !start_armed;
 
   // A request that was already high when the main domain left reset is answered as refused, because the
   // reset dropped it.
@@ -99,10 +113,10 @@ module spine_apb (
           start_ack <= 1'b1;
         end
       end else if (start_ack) begin
-        if (!start_request_sync) begin
+        if (!start_request_seen) begin
           start_ack <= 1'b0;
         end
-      end else if (start_request_sync) begin
+      end else if (start_request_seen) begin
         if (start_armed) begin
           start_pulse <= 1'b1;
           start_waiting <= 1'b1;
@@ -128,6 +142,7 @@ module spine_apb (
   // MAIN DOMAIN CLEAR ANSWER
   logic clear_request;                   // apb_clk domain
   logic clear_request_sync;
+  logic clear_request_seen;
   logic clear_ack;
 
   sync_2ff u_clear_request_sync (
@@ -137,13 +152,15 @@ module spine_apb (
     .q     (clear_request_sync)
   );
 
+  assign clear_request_seen = clear_request_sync && apb_active;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       clear_ack <= 1'b0;
       desc_error_clear <= 1'b0;
     end else begin
-      clear_ack <= clear_request_sync;
-      desc_error_clear <= clear_request_sync && !clear_ack;
+      clear_ack <= clear_request_seen;
+      desc_error_clear <= clear_request_seen && !clear_ack;
     end
   end
 
