@@ -193,6 +193,13 @@ package attn_stimulus_pkg;
           query[w][16 * e +: 16] = {1'($urandom), 8'd0, 7'($urandom)};
     endfunction
 
+    // Head h scores rotary key element h alone, with a weight of 1.0
+    function void make_rotary_query();
+      make_zero_query();
+      query[VALUE_LENGTH / 8][15:0] = 16'h3F80;
+      query[HEAD_QUERY_WORDS + VALUE_LENGTH / 8][31:16] = 16'h3F80;
+    endfunction
+
     local function bit query_sign(int index);
       return query[index / 8][16 * (index % 8) + 15];
     endfunction
@@ -246,6 +253,27 @@ package attn_stimulus_pkg;
             default: rotary = 16'($urandom);
           endcase
           tile[TOKEN_WORDS * t + 64 + i / 4][16 * (i % 4) +: 16] = rotary;
+        end
+      end
+    endfunction
+
+    // Tile for make_rotary_query. In a head where it is high, a tile scores 104 to 112 with token 0 at
+    // exactly 112, so that every high bank ends at m = 112. Elsewhere it scores within +-1, and the merge
+    // shifts its values down by 111 or 112 to biased exponents of about 15. Value elements in zero_mask
+    // are +0 or -0 in every valid token.
+    function void make_masked_tile(bit high [HEADS], bit zero_mask [VALUE_LENGTH], int count);
+      logic [15:0] key;
+      for (int t = 0; t < TOKENS; t++) begin
+        for (int i = 0; i < VALUE_LENGTH; i++)
+          tile[TOKEN_WORDS * t + i / 8][8 * (i % 8) +: 8] = (zero_mask[i] && t < count) ? {1'($urandom), 7'd0} :
+                                                              {1'($urandom), 4'(pick(2, 8)), 3'($urandom)};
+        for (int i = 0; i < KEY_LENGTH - VALUE_LENGTH; i++)
+          tile[TOKEN_WORDS * t + 64 + i / 4][16 * (i % 4) +: 16] = 16'($urandom);
+        for (int h = 0; h < HEADS; h++) begin
+          if (!high[h]) key = {1'($urandom), 8'(pick(118, 126)), 7'($urandom)};
+          else if (t == 0) key = {1'b0, 8'd133, 7'h60};
+          else key = {1'b0, 8'd133, 7'(pick(80, 96))};
+          tile[TOKEN_WORDS * t + 64][16 * h +: 16] = key;
         end
       end
     endfunction

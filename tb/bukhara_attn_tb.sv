@@ -56,11 +56,18 @@ module bukhara_attn_tb;
     end
   end
 
-  // The APB clock starts offset from clk, so that the two domains drift against each other
+  // The APB clock starts offset from clk, so that the two domains drift against each other. A test can
+  // stretch one low phase by apb_slip_ns to move the APB edges to another clk phase.
+  real apb_slip_ns = 0.0;
+
   initial begin
     #3.3;
     forever begin
       #5.0;
+      if (!apb_clk && apb_slip_ns > 0.0) begin
+        #(apb_slip_ns);
+        apb_slip_ns = 0.0;
+      end
       apb_clk = ~apb_clk;
     end
   end
@@ -155,6 +162,7 @@ module bukhara_attn_tb;
   bit descriptor_enable = 1'b1;
   bit fill_enable = 1'b1;
   bit descriptor_flush = 1'b0;
+  int filler_percent = 0;                  // chance per cycle of an illegal opcode while no descriptor waits
   bit fill_flush = 1'b0;
   int descriptor_countdown = -1;
   int fill_countdown = -1;
@@ -177,6 +185,8 @@ module bukhara_attn_tb;
   longint first_take_cycle = -1;
   longint last_query_beat = -10;
   longint finish_cycles [$];
+  longint descriptor_cycles [$];
+  logic [3:0] descriptor_opcodes [$];
   longint result_cycles [$];
 
   // STREAM DRIVERS
@@ -187,6 +197,8 @@ module bukhara_attn_tb;
       descriptors_taken++;
       last_progress = cycle;
       if (first_take_cycle < 0) first_take_cycle = cycle;
+      descriptor_cycles.push_back(cycle);
+      descriptor_opcodes.push_back(desc_data[63:60]);
       case (desc_data[63:60])
         4'(OPCODE_QUERY): beats_announced += longint'(QUERY_BEATS);
         4'(OPCODE_TILE): beats_announced += longint'(TILE_BEATS);
@@ -234,6 +246,9 @@ module bukhara_attn_tb;
         end else begin
           descriptor_countdown--;
         end
+      end else if (filler_percent > 0 && chance(filler_percent)) begin
+        desc_valid <= 1'b1;
+        desc_data <= plan.descriptor(chance(10) ? 0 : pick(4, 15), 0, 0);
       end
     end
 
@@ -1027,6 +1042,11 @@ module bukhara_attn_tb;
 
   // Extreme values
   task automatic test_extreme();
+    int zero_place [VALUE_LENGTH];
+    bit zero_mask [VALUE_LENGTH];
+    bit high [HEADS];
+    int count;
+
     power_on_reset();
     ready_percent = 60;
 
@@ -1085,6 +1105,23 @@ module bukhara_attn_tb;
       plan.send_tile(bank, 3 + 4 * bank);
     end
     plan.send_finish();
+
+    // Exact zeros in the banks at the largest scale. A zero term taken for a live one would be aligned to
+    // the largest exponent and lost unless that is below 27, so the other banks' values opposite the
+    // zeros are shifted down that far. nw, ne and sw lead head 0 and are zero where se is not, and se
+    // leads head 1 and is zero where the others are not.
+    plan.make_rotary_query();
+    plan.send_query();
+    for (int i = 0; i < VALUE_LENGTH; i++) zero_place[i] = pick(0, 2);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      high[0] = bank != 3;
+      high[1] = bank == 3;
+      for (int i = 0; i < VALUE_LENGTH; i++) zero_mask[i] = zero_place[i] == ((bank == 3) ? 2 : 1);
+      count = (bank == 1) ? 11 : 16;
+      plan.make_masked_tile(high, zero_mask, count);
+      plan.send_tile(bank, count);
+    end
+    plan.send_finish();
     wait_idle();
   endtask
 
@@ -1133,12 +1170,91 @@ module bukhara_attn_tb;
     wait_idle();
   endtask
 
+  // START RACES
+  localparam int RACE_STARTS = 40;
+  localparam int RACE_RUNS = 8;            // accepted starts, each a full BIST run
+  localparam real APB_PERIOD_NS = 10.0;
+
+  // Offers illegal opcodes at random, then a FINISH from offset cycles after the START write. A FINISH
+  // accepted after the write keeps the engine busy until its 130 result beats have left, which is
+  // later than STATUS first shows the outcome. If the start was accepted, the FINISH must therefore
+  // wait for the end of the run, and so must any descriptor offered once STATUS shows MBIST_BUSY.
+  task automatic start_race(input int offset, output bit accepted);
+    longint write_cycle;
+    longint outcome_cycle;
+    longint busy_cycle;
+    longint run_end;
+    int status_lag;
+    int first_descriptor;
+    bit seen;
+
+    filler_percent = pick(20, 50);
+    repeat (pick(10, 40)) @(posedge clk);
+    apb_slip_ns = real'($urandom_range(999)) * period_ns / 1000.0;
+    first_descriptor = descriptor_cycles.size();
+    apb_write_ok(ADDRESS_MBIST_CTRL, 32'h1);
+    write_cycle = apb_cycle;
+
+    fork
+      begin
+        while (cycle < write_cycle + longint'(offset) - 2) @(negedge clk);
+        filler_percent = 0;
+        while (cycle < write_cycle + longint'(offset)) @(negedge clk);
+        plan.send_finish();
+      end
+      begin
+        seen = 1'b0;
+        accepted = 1'b0;
+        for (int i = 0; i < 20 && !seen; i++) begin
+          apb_read(ADDRESS_STATUS);
+          accepted = (apb_data & MBIST_BUSY) != 0;
+          seen = accepted || (apb_data & MBIST_REFUSED) != 0;
+        end
+        outcome_cycle = apb_cycle;
+        if (!seen) fail($sformatf("START written in cycle %0d: STATUS stayed %h", write_cycle, apb_data));
+        else check((apb_data & (MBIST_BUSY | MBIST_REFUSED)) != (MBIST_BUSY | MBIST_REFUSED),
+                   $sformatf("START written in cycle %0d: STATUS %h", write_cycle, apb_data));
+      end
+    join
+
+    if (accepted) begin
+      busy_cycle = outcome_cycle;
+      seen = 1'b0;
+      for (int i = 0; i < 3000 && !seen; i++) begin
+        apb_read(ADDRESS_STATUS);
+        if ((apb_data & MBIST_BUSY) != 0) busy_cycle = apb_cycle;
+        seen = (apb_data & MBIST_DONE) != 0;
+      end
+      check(seen && (apb_data & (MBIST_BUSY | MBIST_FAIL | MBIST_REFUSED)) == 0,
+            $sformatf("START written in cycle %0d: STATUS %h at the end of BIST", write_cycle, apb_data));
+
+      // STATUS shows the end of the run up to four APB cycles late
+      status_lag = int'(4.0 * APB_PERIOD_NS / period_ns) + 2;
+      run_end = busy_cycle - longint'(status_lag);
+      for (int i = first_descriptor; i < descriptor_cycles.size(); i++)
+        if (descriptor_cycles[i] <= run_end && (descriptor_cycles[i] > outcome_cycle ||
+            (descriptor_opcodes[i] == 4'(OPCODE_FINISH) && descriptor_cycles[i] >= write_cycle &&
+             descriptor_cycles[i] + longint'(RESULT_BEATS) > outcome_cycle)))
+          fail($sformatf("descriptor %h accepted in cycle %0d, during the BIST run of the START written in cycle %0d",
+                         descriptor_opcodes[i], descriptor_cycles[i], write_cycle));
+    end else begin
+      apb_write_ok(ADDRESS_STATUS_CLEAR, MBIST_REFUSED);
+      apb_wait_status(MBIST_REFUSED, 32'd0, 10, "STATUS_CLEAR of MBIST_REFUSED");
+    end
+
+    while (plan.results.size() != 0 || plan.descriptors.size() != 0 || desc_valid) @(posedge clk);
+  endtask
+
   // BIST against traffic
   task automatic test_bist_traffic();
     longint cycles;
     longint last_busy;
     longint finishes;
     bit seen;
+    bit accepted;
+    int lowest;
+    int offset;
+    int runs;
 
     power_on_reset();
     ready_percent = 100;
@@ -1210,6 +1326,27 @@ module bukhara_attn_tb;
                     first_take_cycle, last_busy));
     apb_expect(ADDRESS_FAIL0, 32'hFFFF_FFFF, 32'd0, "MBIST_FAIL0 after BIST with traffic waiting");
     apb_expect(ADDRESS_FAIL1, 32'hFFFF_FFFF, 32'd0, "MBIST_FAIL1 after BIST with traffic waiting");
+    wait_idle();
+
+    // START against random descriptors. The FINISH offsets close in on the lowest one that still gave
+    // an accepted start, because only a FINISH offered within a cycle or two of the decision can meet
+    // it. After RACE_RUNS accepted starts the offsets stay below that one, so the rest are refused.
+    lowest = -1;
+    runs = 0;
+    for (int starts = 1; starts <= RACE_STARTS; starts++) begin
+      if (lowest < 0) offset = pick(0, 8);
+      else if (runs < RACE_RUNS) offset = pick((lowest > 3) ? lowest - 3 : 0, lowest + 1);
+      else offset = pick(0, (lowest > 0) ? lowest - 1 : 0);
+      start_race(offset, accepted);
+      if (accepted) begin
+        runs++;
+        if (lowest < 0 || offset < lowest) lowest = offset;
+      end
+      $display("START %0d with the FINISH offset by %0d cycles: %s", starts, offset,
+               accepted ? "accepted" : "refused");
+    end
+    check(runs >= RACE_RUNS / 2,
+          $sformatf("only %0d of %0d STARTs against descriptors were accepted", runs, RACE_STARTS));
     wait_idle();
   endtask
 
@@ -1361,6 +1498,8 @@ module bukhara_attn_tb;
     case (test_name)
       "workload": budget = 150000;
       "mbist": budget = 120000;
+      "extreme": budget = 120000;
+      "bist_traffic": budget = 250000;
       default: budget = 100000;
     endcase
     fork
