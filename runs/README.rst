@@ -56,3 +56,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 
      - 
      - 
+   * - 05
+     - RTL
+     - testbench, coverage, mutants, own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
