@@ -50,7 +50,7 @@ Stages
      - ``6_final.def``, ``6_final.gds``, ``attn_bank_route.png``
    * - bank views from the routed database
      - ``flow/attn_bank/views.tcl``
-     - ``attn_bank.lef``, ``attn_bank_SS.lib``, ``attn_bank_TT.lib``, ``attn_bank_FF.lib``
+     - ``attn_bank_final.lef``, ``attn_bank_final_SS.lib``, ``_TT.lib``, ``_FF.lib``
 
 The make targets are ``synth-<level>``, ``floorplan-<level>`` and ``place-<level>``, with
 ``synth``, ``floorplan`` and ``place`` for both levels. The bank continues with
@@ -108,8 +108,7 @@ From west to east the bank holds:
 - ``u_query`` on the outer edge, pins facing east.
 - The query channel of 14.04 um.
 - ``u_acc0`` above and ``u_acc1`` below the bank's middle line, pins facing west into the query
-  channel. The gap between them is also at least 14.04 um, and the query channel opens through it
-  into the center band.
+  channel. The query channel opens through the 30 um gap between them into the center band.
 - Tile buffer 0 (``u_latent0..4``) in a row along the north edge and buffer 1 (``u_latent5..9``)
   along the south edge. In each row the first and second macros and the third and fourth face
   each other across a channel, backs abutted, and the fifth faces a channel that opens on the pin
@@ -124,9 +123,23 @@ The width follows from this row: 1.08 (core margin) + 16.72 + 14.04 + 33.25 + 5 
 where the cell area is the synthesized area after synthesis buffers are removed, and the growth
 of 1.35 covers scan flops (the SDFH cell is 25% larger than DFFHQN), repair, the clock tree and
 hold buffers. The utilization is the specification's 54% of the die area. The height never falls
-below the macro stack (2 x 46.8 + 14.04 + 2.16 = 109.8 um). At placement the utilization is
+below the macro stack (2 x 46.8 + 30 + 2.16 = 125.8 um). At placement the utilization is
 therefore a few points under 54%, and ``check_floorplan.tcl`` allows 5 points for the tree and
 hold repair.
+
+The macros block M1 to M4, so nothing crosses the macro rows or the accumulator column on a
+horizontal layer (M2 or M4). Every signal between the west end (the query macro, the
+accumulators and the logic around them) and the rest of the bank passes the gap between the
+accumulators. With a 14.04 um gap, 628 placed nets crossed it against about 495 horizontal tracks
+after the router's 25% reserve. Global routing still overflowed by 38,267 after three of its
+extra iterations, most of it around the gap and in the pocket south of ``u_acc1``. A 30 um gap
+gives about 1,050 tracks and still fits the bank's height.
+
+The corners beside the query macro and above and below the accumulators open only on the query
+channel. Global placement filled them with drain and accumulator logic, whose wires then had to
+leave through the query channel and the gap. Soft placement blockages keep global placement out
+of these four corners (they stay soft because the corners hold taps), and the bank's global
+placement is routability driven (``PLACE_ROUTABILITY``).
 
 The first synthesis of the bank RTL gives 47,183 cells and 5,926 um2 (5,641 um2 once the
 synthesis buffers are removed), well above the planned 26,000 cells and 4,000 um2. The outline

@@ -61,8 +61,13 @@ views-attn_bank: route-attn_bank
 # than the bank's placement.
 BANK_ABSTRACT = $(BUILD_ROOT)/attn_bank/attn_bank.lib
 
+$(BUILD_ROOT)/attn_bank/3_place.odb:
+	$(MAKE) place-attn_bank
+
 $(BANK_ABSTRACT): $(BUILD_ROOT)/attn_bank/3_place.odb $(PROJECT_ROOT)/flow/attn_bank/abstract.tcl
 	$(call stage,attn_bank,abstract)
+	$(call stage,attn_bank,abstract) VIEW_CORNER=TT
+	$(call stage,attn_bank,abstract) VIEW_CORNER=FF
 
 .PHONY: synth-bukhara_attn floorplan-bukhara_attn place-bukhara_attn
 synth-bukhara_attn:

@@ -21,8 +21,11 @@ Each check that the project writes must fail on a bad input. We fed each one suc
    * - place stage checks (flow/scripts/place.tcl)
      - a stand-in bank whose repair buffers were left off VDD and VSS
      - the supply check stopped the stage, exit 1
+   * - place stage checks (flow/scripts/place.tcl)
+     - the bank's SDC without the command outputs' delays and with a delay on a port named no_such_port
+     - ``PLACE CHECKS FAILED`` with ``port 'no_such_port' not found`` and ``There are 2 unconstrained endpoints``, exit 1
    * - model/model_check.sv
      - a bound of 1e-4, a reversed rotary half-word order, and T[16] raised by 300, each in a scratch copy
      - MODEL FAIL and exit 1 in all three
 
-The place stage's checks for an unconstrained endpoint and for a constraint that matches nothing have only been seen to pass so far.
+The macro checks of the place stage (rotated, unfixed, overlapping or outside the die) have only been seen to pass so far.

@@ -66,3 +66,23 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 
      - 
      - 
+   * - 06
+     - top, LANES 4
+     - placement (four runs)
+     - -4.6 (func, mbist), +1,015.2 (shift)
+     - -4.6
+     - 20.9 (SS, ideal)
+     - not run
+     - not run
+     - 148,770 die
+     - 43,916 spine
+   * - 07
+     - bank, LANES 4
+     - clock tree, global routing (overflow)
+     - +13.3 (SS, after the tree)
+     - 0
+     - -11.6 (FF, after the tree)
+     - 38,267, best 1,377
+     - not run
+     - 31,376 die
+     - 40,590 with 2,458 hold buffers

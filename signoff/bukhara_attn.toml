@@ -1,6 +1,11 @@
 include = "signoff/bukhara_attn.limits.toml"
 design = "design.json"
 
+[vars]
+bank_slow = ""
+bank_typical = ""
+bank_fast = ""
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bukhara_attn.sdc"]
@@ -31,8 +36,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The bank's timing views are named on the command line (-D bank_slow=... and the others): the
+# placed abstract for an early run, each corner's routed view for a whole run. Left empty, the
+# bank is a black box.
 [[macro]]
 name = "attn_bank"
+lib = { slow = "$bank_slow", typical = "$bank_typical", fast = "$bank_fast" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -58,3 +58,76 @@ reset-x:
 	$(call reset_run,netlist,together)
 	$(call reset_run,bank_rtl,together)
 	$(call reset_run,netlist,main_first)
+
+# SCAN SHIFT
+# Both placed databases are copied first, since the flow may rebuild them during the run.
+SHIFT_BUILD       = $(TEST_BUILD)/scan_shift
+SHIFT_BANK_DB     = $(BUILD_ROOT)/attn_bank/3_place.odb
+SHIFT_BANK_REPORT = $(BUILD_ROOT)/attn_bank/reports/scan_chains.txt
+SHIFT_TOP_DB      = $(BUILD_ROOT)/bukhara_attn/3_place.odb
+SHIFT_TOP_REPORT  = $(BUILD_ROOT)/bukhara_attn/reports/scan_chains.txt
+SHIFT_BANKS       = u_bank_nw u_bank_ne u_bank_sw u_bank_se
+SHIFT_LIBRARY     = tb/bench_fault_pkg.sv $(TEST_MACROS) $(SHIFT_BUILD)/cells/*.v
+
+# Netlist of one placed database, with its stitching report beside it
+shift_netlist = test -f $(2) || { echo "no database $(2)"; false; }; \
+  test -f $(3) || { echo "no stitching report $(3)"; false; }; \
+  cp $(2) $(SHIFT_BUILD)/$(1).odb && cp $(3) $(SHIFT_BUILD)/$(1)_scan_chains.txt && \
+  DATABASE=$(SHIFT_BUILD)/$(1).odb NETLIST=$(SHIFT_BUILD)/$(1).v openroad -no_splash -threads 1 -exit \
+  tests/scan_shift/write_netlist.tcl > $(SHIFT_BUILD)/$(1)_netlist.log 2>&1 \
+  || { tail -5 $(SHIFT_BUILD)/$(1)_netlist.log; false; }
+
+# Optimization is off because the C++ of a flat netlist takes minutes to compile at -Os and
+# runs only a few thousand cycles.
+shift_verilate = verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --top-module scan_shift_tb --Mdir $(SHIFT_BUILD)/$(1)/obj -o bench tests/scan_shift/scan_shift_tb.sv $(2) $(SHIFT_LIBRARY) \
+  > $(SHIFT_BUILD)/$(1)/build.log 2>&1 || { grep -m 10 %Error $(SHIFT_BUILD)/$(1)/build.log; false; }
+
+shift_run = $(SHIFT_BUILD)/$(1)/obj/bench +table=$(SHIFT_BUILD)/$(1)/chains.txt > $(SHIFT_BUILD)/$(1)/run.log 2>&1 \
+  || { grep -E '%(Fatal|Error)' $(SHIFT_BUILD)/$(1)/run.log; false; }; \
+  grep -E '^(CHAIN|shifted|SCAN SHIFT)' $(SHIFT_BUILD)/$(1)/run.log; \
+  ! grep -qE '%(Fatal|Error)' $(SHIFT_BUILD)/$(1)/run.log && grep -q '^SCAN SHIFT PASS' $(SHIFT_BUILD)/$(1)/run.log
+
+.PHONY: scan-shift scan-shift-cells scan-shift-attn_bank scan-shift-bukhara_attn
+
+scan-shift: scan-shift-attn_bank scan-shift-bukhara_attn
+
+# The platform models only RVT, so renamed copies serve LVT and SLVT. Flop and latch outputs
+# get 20 ps in the copies, because the clock gates and the APB clock mux reach their flops a
+# few delta cycles after clk, and with zero-delay outputs those flops capture the new data.
+scan-shift-cells:
+	mkdir -p $(SHIFT_BUILD)/cells
+	for file in $(TEST_CELLS)/asap7sc7p5t_*.v $(TEST_CELLS)/empty.v; do \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' \
+	      -e 's/buf (Q, int_fwire_IQ);/buf #0.02 (Q, int_fwire_IQ);/' $$file > $(SHIFT_BUILD)/cells/$$(basename $$file .v)_$$vt.v; \
+	  done; \
+	done
+
+scan-shift-attn_bank: scan-shift-cells
+	mkdir -p $(SHIFT_BUILD)/attn_bank
+	$(call shift_netlist,attn_bank,$(SHIFT_BANK_DB),$(SHIFT_BANK_REPORT))
+	python3 tests/scan_shift/trace_chains.py --top attn_bank --netlist $(SHIFT_BUILD)/attn_bank.v \
+	  --report attn_bank=$(SHIFT_BUILD)/attn_bank_scan_chains.txt --models $(TEST_CELLS)/asap7sc7p5t_*.v $(TEST_MACROS) \
+	  --table $(SHIFT_BUILD)/attn_bank/chains.txt > $(SHIFT_BUILD)/attn_bank/trace.log
+	tail -1 $(SHIFT_BUILD)/attn_bank/trace.log
+	$(call shift_verilate,attn_bank,$(SHIFT_BUILD)/attn_bank.v)
+	$(call shift_run,attn_bank)
+
+# Verilator copies the delayed flop outputs of each bank instance into the top's scheduler, and
+# the four linked banks gave about 250 MB of C++. The top therefore shifts only the spine chains
+# with empty banks, and the tracer, which reads the bank netlist, must find all 36 chains complete.
+scan-shift-bukhara_attn: scan-shift-cells
+	mkdir -p $(SHIFT_BUILD)/bukhara_attn
+	$(call shift_netlist,attn_bank,$(SHIFT_BANK_DB),$(SHIFT_BANK_REPORT))
+	$(call shift_netlist,bukhara_attn,$(SHIFT_TOP_DB),$(SHIFT_TOP_REPORT))
+	python3 tests/scan_shift/trace_chains.py --top bukhara_attn \
+	  --netlist $(SHIFT_BUILD)/bukhara_attn.v --netlist $(SHIFT_BUILD)/attn_bank.v \
+	  --report attn_bank=$(SHIFT_BUILD)/attn_bank_scan_chains.txt --report bukhara_attn=$(SHIFT_BUILD)/bukhara_attn_scan_chains.txt \
+	  --banks "$(SHIFT_BANKS)" --models $(TEST_CELLS)/asap7sc7p5t_*.v $(TEST_MACROS) --strict \
+	  --table $(SHIFT_BUILD)/bukhara_attn/chains.txt > $(SHIFT_BUILD)/bukhara_attn/trace.log \
+	  || { grep -v '^scan_out.*, ok$$' $(SHIFT_BUILD)/bukhara_attn/trace.log; false; }
+	tail -1 $(SHIFT_BUILD)/bukhara_attn/trace.log
+	$(call shift_verilate,bukhara_attn,-DTOP_LEVEL $(SHIFT_BUILD)/bukhara_attn.v tests/scan_shift/attn_bank_box.sv)
+	$(call shift_run,bukhara_attn)

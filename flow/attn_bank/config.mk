@@ -32,6 +32,7 @@ export CELL_GROWTH        = 1.35
 export TREE_RESERVE       = 5
 export CORE_MARGIN        = 1.08
 export MACRO_CHANNEL      = 14.04
+export ACC_GAP            = 30
 export PIN_BAND           = 20
 export PIN_START          = 4.8
 export PIN_PITCH          = 0.096
@@ -47,6 +48,7 @@ export SCAN_NO_END    =
 # PLACEMENT
 export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 export PLACE_DENSITY      = 0.60
+export PLACE_ROUTABILITY  = 1
 export CELL_PAD           = 1
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M5
@@ -54,7 +56,7 @@ export MAX_ROUTING_LAYER  = M5
 # CLOCK TREE
 export CTS_BUFFER    = BUFx12f_ASAP7_75t_L
 export SETUP_MARGIN  = 10
-export HOLD_MARGIN   = 10
+export HOLD_MARGIN   = 6
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25

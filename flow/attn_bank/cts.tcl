@@ -119,23 +119,30 @@ foreach gate $gates {
   lappend plans $gate $net $upstream $delays
 }
 
+foreach {gate net upstream delays} $plans {
+  if {[llength $upstream] == 0} { continue }
+  set clock_pin [$gate findITerm CLK]
+  set gate_name [$gate getName]
+  disconnect_pin [[$clock_pin getNet] getName] $gate_name/CLK
+  connect_pin [$net getName] $gate_name/CLK
+  foreach driver $upstream {
+    set output [[$driver findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      set output_name [$output getName]
+      delete_instance [$driver getName]
+      delete_net $output_name
+    }
+  }
+  puts "$gate_name moved [llength $upstream] delay buffers up"
+}
+
+# insert_buffer fails on a net whose new load has no parasitics yet (EST-0104), so the
+# estimate is renewed between moving pins and buffering them.
+update_clock_timing
 set delay_count 0
 foreach {gate net upstream delays} $plans {
   set clock_pin [$gate findITerm CLK]
   set gate_name [$gate getName]
-  if {[llength $upstream] > 0} {
-    disconnect_pin [[$clock_pin getNet] getName] $gate_name/CLK
-    connect_pin [$net getName] $gate_name/CLK
-    foreach driver $upstream {
-      set output [[$driver findITerm Y] getNet]
-      if {[llength [$output getITerms]] == 1} {
-        set output_name [$output getName]
-        delete_instance [$driver getName]
-        delete_net $output_name
-      }
-    }
-    puts "$gate_name moved [llength $upstream] delay buffers up"
-  }
   lassign [$gate getLocation] x y
   set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
   for {set index 0} {$index < $delays} {incr index} {
@@ -184,8 +191,7 @@ foreach iterm $macro_clocks {
   connect_pin [$tap getName] [$macro getName]/clk
 }
 
-# insert_buffer fails on a net whose new load has no parasitics yet (EST-0104), so the
-# estimate is renewed between connecting the macros and buffering them.
+# The estimate is renewed again before buffering (EST-0104).
 update_clock_timing
 foreach iterm $macro_clocks {
   set macro [$iterm getInst]
@@ -215,7 +221,12 @@ report_corner_slack $reports/cts_slack_before_repair.txt
 # REPAIR AT SS AND FF
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The platform bars the delay cells (HB*xp67) with the other xp cells, but hold repair needs
+# them: with buffers alone it takes far more cells for the same delay.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $delay_cells
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 optimize_mirroring

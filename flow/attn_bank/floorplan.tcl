@@ -71,7 +71,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
 set planned_area [expr {($macro_area + $cell_area * $::env(CELL_GROWTH)) / ($::env(TARGET_UTILIZATION) / 100.0)}]
-set minimum_height [expr {max($query_height, 2 * $acc_height + $channel, 2 * $latent_height + $channel) + 2 * $margin}]
+set acc_gap $::env(ACC_GAP)
+set minimum_height [expr {max($query_height, 2 * $acc_height + $acc_gap, 2 * $latent_height + $channel) + 2 * $margin}]
 set die_height [snap [expr {max($planned_area / $die_width, $minimum_height)}] $row_height]
 puts [format "macros %.0f um2, synthesized cells %.0f um2, growth %.2f, outline %.3f x %.3f um" \
   $macro_area $cell_area $::env(CELL_GROWTH) $die_width $die_height]
@@ -94,14 +95,34 @@ proc place_on_rows {name x y orientation {round floor}} {
 
 set middle [expr {$die_height / 2.0}]
 place_on_rows u_query/u_macro $query_x [expr {$middle - $query_height / 2.0}] [facing fakeram_256x128 east]
-place_on_rows u_acc0/u_macro $acc_x [expr {$middle + $channel / 2.0}] [facing fakeram7_64x256 west] ceil
-place_on_rows u_acc1/u_macro $acc_x [expr {$middle - $channel / 2.0 - $acc_height}] [facing fakeram7_64x256 west]
+# Every signal between the bank's west end and the rest passes the gap between the
+# accumulators on M2 and M4, since the macros block M1 to M4. The gap is sized for that
+# traffic, not for taps.
+place_on_rows u_acc0/u_macro $acc_x [expr {$middle + $acc_gap / 2.0}] [facing fakeram7_64x256 west] ceil
+place_on_rows u_acc1/u_macro $acc_x [expr {$middle - $acc_gap / 2.0 - $acc_height}] [facing fakeram7_64x256 west]
 
 foreach slot {0 1 2 3 4} {
   set x [lindex $latent_x $slot]
   set orientation [facing fakeram_256x64 [lindex $latent_side $slot]]
   place_on_rows u_latent$slot/u_macro $x [expr {$die_height - $margin - $latent_height}] $orientation
   place_on_rows u_latent[expr {$slot + 5}]/u_macro $x $margin $orientation
+}
+
+# DEAD-END CORNERS
+# The corners beside the query macro and the accumulators open only on the query channel,
+# and the macros around them block M1 to M4. Logic placed there must route out through the
+# query channel and the accumulator gap, which the macro pins already fill, so global
+# placement keeps out of them. The blockages are soft because the corners hold taps.
+set query_box [[$block findInst u_query/u_macro] getBBox]
+set acc0_box [[$block findInst u_acc0/u_macro] getBBox]
+set acc1_box [[$block findInst u_acc1/u_macro] getBBox]
+set core_bottom [expr {round($margin * $dbu)}]
+set core_top [expr {round(($die_height - $margin) * $dbu)}]
+foreach box [list $query_box $acc1_box] {
+  [odb::dbBlockage_create $block [$box xMin] $core_bottom [$box xMax] [$box yMin]] setSoft
+}
+foreach box [list $query_box $acc0_box] {
+  [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $core_top] setSoft
 }
 
 save_stage 2_1_floorplan.odb

@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 
 # VIEWS
-write_timing_model -library_name attn_bank_$corner -cell_name attn_bank $build/attn_bank_$corner.lib
-write_abstract_lef -bloat_occupied_layers $build/attn_bank.lef
+# The names differ from the placed abstract's, which the top's floorplan reads meanwhile.
+write_timing_model -library_name attn_bank_final_$corner -cell_name attn_bank $build/attn_bank_final_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build/attn_bank_final.lef
 report_clock_latency -digits 1

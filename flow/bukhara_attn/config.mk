@@ -49,9 +49,10 @@ export SCAN_NO_END    = *capture*
 
 # PLACEMENT
 export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
-export PLACE_DENSITY     = 0.60
+export PLACE_DENSITY     = 0.72
 export CELL_PAD          = 1
 export PORT_BUFFER       = BUFx4_ASAP7_75t_L
 export MAX_WIRE_LENGTH   = 80
+export SETUP_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

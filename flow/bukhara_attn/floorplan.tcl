@@ -49,10 +49,34 @@ foreach {name x y orientation} [list \
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
+# CHANNEL ROWS
+# No bank pin faces the channels between the north and south banks, so their rows are cut
+# back to the spine. Otherwise the placer spreads the merge lanes along them, up to 200 um
+# from the bank pins that feed them.
+set block [ord::get_db_block]
+set spine_x [expr {$margin + $bank_width}]
+set channel_south [expr {round(($south_y + $bank_height) * $dbu)}]
+set channel_north [expr {round($north_y * $dbu)}]
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $channel_south && [$box yMax] <= $channel_north} { lappend channel_rows $row }
+}
+set site_count [expr {round($spine / $site_width)}]
+foreach row $channel_rows {
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set y [[$row getBBox] yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {round($spine_x * $dbu)}] $y $orientation HORIZONTAL \
+    $site_count [$site getWidth]
+}
+puts "[llength $channel_rows] channel rows cut back to the spine"
+
 # STAGING MACROS
 # The banks' pins meet within about 66 um of the die's middle, where the merge sits, so the
 # staging macros go just beyond that band, backs to the west banks, pins facing the spine.
-set spine_x [expr {$margin + $bank_width}]
 set middle [expr {$die_height / 2.0}]
 set stage_x [snap [expr {$spine_x + $spine - $channel - $stage_width}] $site_width]
 set stage_offset [snap $::env(STAGE_OFFSET) $row_height]

@@ -28,11 +28,13 @@ save_stage 3_2_scan.odb
 # skips the inputs under case analysis, so test_mode and scan_en get theirs by insert_buffer.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set dbu [$block getDbUnitsPerMicron]
 foreach name {test_mode scan_en} {
-  set pin_box [[$block findBTerm $name] getBBox]
-  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $::env(PORT_BUFFER) \
+  set bterm [$block findBTerm $name]
+  set pin_box [$bterm getBBox]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $::env(PORT_BUFFER) \
     -buffer_name ${name}_port_buffer \
-    -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0 - 1.0}]]
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 1.0}]]
 }
 
 # REPAIR AND LEGALIZATION
@@ -40,7 +42,7 @@ foreach name {test_mode scan_en} {
 # well inside the slew limit.
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 optimize_mirroring

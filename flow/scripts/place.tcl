@@ -5,7 +5,12 @@ set reports $::env(BUILD_DIR)/reports
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+set routability {}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set routability -routability_driven
+}
+global_placement {*}$routability -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 save_stage 3_1_global.odb
 
 # SCAN CHAINS

@@ -22,7 +22,12 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The platform bars the delay cells (HB*xp67) with the other xp cells, but hold repair needs
+# them: with buffers alone it takes far more cells for the same delay.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $delay_cells
 global_route -start_incremental
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement

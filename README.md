@@ -13,19 +13,19 @@ The picture shows the placed bank at LANES = 4 (run 03): the 13 macros drawn fro
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Main clock, setup at SS (bank) | 1.111 ns | worst slack +0.5 ps after placement, ideal clocks | 03 |
-| Main clock, setup at SS (top) | 1.111 ns | TOPFIG | 04 |
+| Main clock, setup at SS (top) | 1.111 ns | worst slack -4.6 ps after placement (func and mbist), ideal clocks | 06 |
 | Hold at FF | 8 ps uncertainty | not run (needs the clock tree) | |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
 | BIST run length | under 40,000 cycles | 5,185 | bench mbist |
-| Merge latency | at most 10 cycles | MERGEFIG | merge latency check |
+| Merge latency | at most 10 cycles | 9 cycles for every row | 05 (merge latency check) |
 | Bank utilization | 54% of die area | 51.8% after placement (212 x 148 um) | 03 |
-| Channels between banks | at most 12 um | CHANFIG | 04 |
+| Channels between banks | at most 12 um | 10.82 um | 06 |
 | SLVT share | at most 35% | bank 29.8% after placement | 03 |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 chains of 603 to 604 flops; spine SPINECHAINS | 03, 04 |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452 | 03, 06 |
 | Static IR drop | 2% per rail (0.5% bank, 1.5% top) | not run | |
 | Macro path setup slack | 60 ps with BIST and scan | not run (needs the clock tree) | |
-| Cells | about 26,000 per bank, 16,000 spine | bank 34,142, spine SPINECELLS after synthesis | 01, 04 |
-| Testbench, coverage, mutants | pass | 11 runs pass; coverage and mutant bars pass with 3 survivors | function |
+| Cells | about 26,000 per bank, 16,000 spine | bank 34,142 and spine 42,214 after synthesis, about 179,000 in all | 01, 06 |
+| Testbench, coverage, mutants | pass | 11 runs pass; lines 99.1%, branches 98.0%; mutants 30 of 30 and 19 of 20, one survivor | 05 |
 
 ## What is closed and what is open
 
