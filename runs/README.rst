@@ -86,3 +86,23 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - not run
      - 31,376 die
      - 40,590 with 2,458 hold buffers
+   * - 07
+     - bank, LANES 4
+     - clock tree, global route attempts
+     - +9.3 to +13.3
+     - 
+     - -3.8 to -11.6 (FF)
+     - not zero
+     - not run
+     - 
+     - 40,084 to 40,590
+   * - 08
+     - both
+     - scan shift simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -120,11 +120,11 @@ scan-shift-attn_bank: scan-shift-cells
 # with empty banks, and the tracer, which reads the bank netlist, must find all 36 chains complete.
 scan-shift-bukhara_attn: scan-shift-cells
 	mkdir -p $(SHIFT_BUILD)/bukhara_attn
-	$(call shift_netlist,attn_bank,$(SHIFT_BANK_DB),$(SHIFT_BANK_REPORT))
+	$(call shift_netlist,bukhara_attn/attn_bank,$(SHIFT_BANK_DB),$(SHIFT_BANK_REPORT))
 	$(call shift_netlist,bukhara_attn,$(SHIFT_TOP_DB),$(SHIFT_TOP_REPORT))
 	python3 tests/scan_shift/trace_chains.py --top bukhara_attn \
-	  --netlist $(SHIFT_BUILD)/bukhara_attn.v --netlist $(SHIFT_BUILD)/attn_bank.v \
-	  --report attn_bank=$(SHIFT_BUILD)/attn_bank_scan_chains.txt --report bukhara_attn=$(SHIFT_BUILD)/bukhara_attn_scan_chains.txt \
+	  --netlist $(SHIFT_BUILD)/bukhara_attn.v --netlist $(SHIFT_BUILD)/bukhara_attn/attn_bank.v \
+	  --report attn_bank=$(SHIFT_BUILD)/bukhara_attn/attn_bank_scan_chains.txt --report bukhara_attn=$(SHIFT_BUILD)/bukhara_attn_scan_chains.txt \
 	  --banks "$(SHIFT_BANKS)" --models $(TEST_CELLS)/asap7sc7p5t_*.v $(TEST_MACROS) --strict \
 	  --table $(SHIFT_BUILD)/bukhara_attn/chains.txt > $(SHIFT_BUILD)/bukhara_attn/trace.log \
 	  || { grep -v '^scan_out.*, ok$$' $(SHIFT_BUILD)/bukhara_attn/trace.log; false; }
