@@ -205,7 +205,7 @@ Top floorplan
 -------------
 
 The die is two bank columns around the 50 um spine: 2 x (2.16 + 212.0) + 50 = 478.4 um wide, and
-2 x (2.16 + 167.4) + 10.8 = 349.9 um high for the present bank outline. The north and south banks are 10.8 um apart (40 rows),
+2 x (2.16 + 148.0) + 10.8 = 311.0 um high for the LANES = 4 bank outline. The north and south banks are 10.8 um apart (40 rows),
 under the 12 um limit on plain channels. ``u_bank_nw`` is placed R0, ``u_bank_sw`` MX,
 ``u_bank_ne`` MY and ``u_bank_se`` R180, so every bank's pins face the spine and one abstract
 serves all four. The die is larger than the first estimate of 470 x 300 um because the bank is.
@@ -217,6 +217,26 @@ east banks and its back 2.7 um from the west banks, whose pins lie elsewhere.
 
 The fill, descriptor, APB and test pins and the clock and reset pins are on the north edge, and
 the result port on the south edge, all in M5 on a 0.192 um pitch centred on the spine.
+
+The rows in the channels between the north and south banks cover only the spine. With rows the
+whole width of the die the placer spread the merge lanes along the channels, up to 200 um from
+the ``part_`` pins that feed them.
+
+Top placement
+-------------
+
+The top has its own placement script (``flow/bukhara_attn/place.tcl``). Every port gets a buffer
+first, because the resizer does not repair a net that a port drives. ``buffer_ports`` skips
+``test_mode`` and ``scan_en``, which carry case analysis, so those two get one through
+``insert_buffer``. Repair then puts repeaters on nets longer than 80 um. Only the staging macros
+take the 50 ps early clock here, since the banks' macros are clocked inside the banks. After
+placement ``flow/bukhara_attn/modes.tcl`` reports every mode.
+
+The bank abstract is written from the bank's placed database, once for each corner in a session
+of its own. At placement the bank's clock gates drive their flops without buffers, and
+``write_timing_model`` recorded that as a clock tree path of 1.35 to 3.4 ns, which the top's
+timer took off every arc. The arcs themselves are computed with an ideal clock, so the abstract
+script drops the clock tree path groups from each view.
 
 Clocking
 --------

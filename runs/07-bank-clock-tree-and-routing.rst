@@ -122,6 +122,13 @@ spine-to-bank wires that the port budgets count on. Neither is in the flow yet. 
 the corner blockages and routability-driven placement are, although their effects were not
 measured apart.
 
+On that last floorplan the tree gave 1,840 hold buffers, +9.2 ps of setup slack at SS and
+-1.5 ps of hold at FF, with the port registers within 16.4 ps of the mean. Its full global route
+reached zero overflow after 19 extra iterations (about 30 s each), in 22 minutes. On the
+global routes, setup at SS fell to -238 ps (315 endpoints, TNS -19.2 ns, worst at
+``u_acc/u_fsum/zeros1[1]``) before repair, against +9.2 ps on placement parasitics. The run was
+stopped during that repair when the time for this run ran out.
+
 Not run: detailed routing, antenna check, fill, extraction, the GDS of a routed bank, the routed
 views and ``signoff run --only timing,layout``. The GDS stage was run once on the database after
 the tree, to check the stream-out and the picture.

@@ -82,20 +82,10 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - +13.3 (SS, after the tree)
      - 0
      - -11.6 (FF, after the tree)
-     - 38,267, best 1,377
+     - 38,267 on the committed floorplan; 0 on a changed one (not in the flow)
      - not run
      - 31,376 die
      - 40,590 with 2,458 hold buffers
-   * - 07
-     - bank, LANES 4
-     - clock tree, global route attempts
-     - +9.3 to +13.3
-     - 
-     - -3.8 to -11.6 (FF)
-     - not zero
-     - not run
-     - 
-     - 40,084 to 40,590
    * - 08
      - both
      - scan shift simulation
@@ -106,3 +96,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 
      - 
      - 
+   * - 09
+     - both, clean checkout
+     - placement
+     - bank -14.1, top +9.0
+     - bank -50.2, top 0
+     - bank -9.2, top +21.4 (SS, ideal)
+     - not run
+     - not run
+     - 31,376 and 148,770 die
+     - 33,239 and 43,830

@@ -1,27 +1,27 @@
 # Bukhara-ATTN
 
-Bukhara-ATTN is a latent-compressed decode attention engine for an inference accelerator. It computes absorbed-form attention for two query heads over a sequence of latent tokens (512 FP8 E4M3 values and a 64-value BF16 rotary key per token), split over four identical bank partitions (`attn_bank`) that keep partial softmax state. A central spine (`bukhara_attn`) feeds the banks, merges their results with an exponent-shift rescale and sends each head's unnormalized vector and softmax sum to the up-projection array. The block is implemented in ASAP7 at 900 MHz (1.111 ns), signed off at SS, 0.63 V, 100 C with 5% OCV, with 54 SRAM macros, memory BIST over APB and scan in both levels.
+Bukhara-ATTN is a latent-compressed decode attention engine for an inference accelerator. It computes absorbed-form attention for two query heads over a sequence of latent tokens (512 FP8 E4M3 values and a 64-value BF16 rotary key per token), split over four identical bank partitions (`attn_bank`) that keep partial softmax state. A central spine (`bukhara_attn`) feeds the banks, merges their results with an exponent-shift rescale and sends each head's unnormalized vector and softmax sum to the up-projection array. The block is implemented in ASAP7 at 900 MHz (1.111 ns), for sign-off at SS, 0.63 V, 100 C with 5% OCV, with 54 SRAM macros, memory BIST over APB and scan in both levels.
 
 ![Placed bank partition](runs/pictures/attn_bank_place.png)
 
-The picture shows the placed bank at LANES = 4 (run 03): the 13 macros drawn from their LEF sizes, tile buffer 0 along the north edge, buffer 1 along the south edge, the query and accumulator macros at the outer end and the pins on the spine-facing (east) edge.
+The picture shows the placed bank at LANES = 4 (run 09): the 13 macros drawn from their LEF sizes, tile buffer 0 along the north edge, buffer 1 along the south edge, the query and accumulator macros at the outer end and the pins on the spine-facing (east) edge.
 
-**Status: not signed off.** The design is built through placement at both levels. Clock trees, routing, GDS and the full sign-off run are open. The figures below come from commit `COMMIT` and name the run that made them.
+**Status: not signed off.** The design is built through placement at both levels. The bank's clock tree stage runs, but its global route still overflows on the committed floorplan, so no routed database, GDS or full `signoff run` exists yet. The placement figures below come from commit `cf16d55` (run 09), whose flow and RTL are unchanged since; the others name their run.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS (bank) | 1.111 ns | worst slack +0.5 ps after placement, ideal clocks | 03 |
-| Main clock, setup at SS (top) | 1.111 ns | worst slack -4.6 ps after placement (func and mbist), ideal clocks | 06 |
+| Main clock, setup at SS (bank) | 1.111 ns | worst slack -14.1 ps after placement (TNS -50.2 ps), ideal clocks | 09 |
+| Main clock, setup at SS (top) | 1.111 ns | worst slack +9.0 ps after placement (func and mbist), ideal clocks | 09 |
 | Hold at FF | 8 ps uncertainty | not run (needs the clock tree) | |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
 | BIST run length | under 40,000 cycles | 5,185 | bench mbist |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 05 (merge latency check) |
-| Bank utilization | 54% of die area | 51.8% after placement (212 x 148 um) | 03 |
-| Channels between banks | at most 12 um | 10.82 um | 06 |
-| SLVT share | at most 35% | bank 29.8% after placement | 03 |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452 | 03, 06 |
+| Bank utilization | 54% of die area | 52.0% after placement (212 x 148 um) | 09 |
+| Channels between banks | at most 12 um | 10.82 um | 09 |
+| SLVT share | at most 35% | bank 29.2%, top 26.1% after placement | 09 |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452, every chain shifted intact | 06, 08, 09 |
 | Static IR drop | 2% per rail (0.5% bank, 1.5% top) | not run | |
 | Macro path setup slack | 60 ps with BIST and scan | not run (needs the clock tree) | |
 | Cells | about 26,000 per bank, 16,000 spine | bank 34,142 and spine 42,214 after synthesis, about 179,000 in all | 01, 06 |
@@ -35,14 +35,17 @@ Closed:
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size, with LANES = 4 chosen from the first synthesis (run 01).
 - Self-checking testbench, 11 runs, passing under `signoff`, with coverage and mutants.
-- Constraints for the func, shift and mbist modes, and the flow through placement on the designed floorplan.
+- Constraints for the func, shift and mbist modes, and the flow through placement on the designed floorplan at both levels (bank -14.1 ps, top +9.0 ps, within 5% of the period).
+- The project's own checks: floorplan, SLVT share, merge latency, four-state reset and scan shift, each seen to fail on a bad input (runs 04, 05, 08).
 
-Open:
+Open (each listed in signoff/pending with its figure):
 
-- Clock trees, routing, antenna repair, GDS and the bank abstract from the routed database.
-- Full `signoff run` at both levels, flat timing, IR drop and the macro-path margin.
-- Scan shift simulation and the four-state reset simulation on the final netlists.
-- Mutant survivors (see signoff/pending and runs/).
+- Bank routing: global routing on M2 to M5 overflows with the committed floorplan (run 07). A floorplan with the accumulators turned east and the bank pins moved toward the center band routed globally without overflow but is not in the flow yet, since it changes the plan's floorplan and the bank port budgets.
+- Clock trees (the bank's macros came out -46 to +18 ps against the registers, not 50 ps ahead), hold repair after routing, GDS, the routed bank abstract and views.
+- Full `signoff run` at both levels, flat timing, static IR drop and the macro-path margin.
+- The scan shift and four-state reset simulations on the routed netlists (both pass on the placed and synthesized ones).
+- One mutant survivor that the ports cannot show (run 05).
+- Cell counts above the plan's estimates: bank 34,142 against 26,000 and spine 42,214 against 16,000, of which the eight merge lanes are about 31,000.
 
 ## Tools
 
@@ -62,6 +65,7 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make check-slvt-attn_bank` | SLVT share of the placed cells |
 | `make merge-latency` | merge latency from the accumulator read to the result port |
 | `make reset-x` | four-state reset simulation in Icarus |
+| `make scan-shift` | scan shift simulation through every chain of the placed netlists |
 | `make early-attn_bank early-bukhara_attn` | the early sign-off checks of the constraints and taps |
 
 `build/` is where every result goes; it may be a link to a cache folder.
