@@ -4,7 +4,7 @@ Bukhara-ATTN design review
 
 Before design work the plan of the engine, which is now the Bukhara-ATTN specification, was reviewed against the requirements alone. The reviewers had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. R1 to R9 came from that review. R10 to R14 were found afterwards by reading the plan against the requirements, and nothing was run for them. The plan was changed for every finding, and the specification holds the fixed version.
 
-The last column names the testbench run (workload, mbist, reset_main, reset_apb, backpressure, partial, extreme, back_to_back, bist_traffic, merge_latency, registers) or the flow run that covers the case. None of these runs had been made when the plan was fixed. A later change of the architecture is reviewed in the same way and added here. R15 and R16 were found while the RTL was built and tested, and changed the plan's interlock and reset rules.
+The last column names the testbench run (workload, mbist, reset_main, reset_apb, backpressure, partial, extreme, back_to_back, bist_traffic, merge_latency, registers) or the flow run that covers the case. None of these runs had been made when the plan was fixed. A later change of the architecture is reviewed in the same way and added here. R15 and R16 were found while the RTL was built and tested, and changed the plan's interlock and reset rules. R17 came from the bank's global routing. Its fix, the new bank floorplan and the top floorplan that follows from it, was then reviewed in the same way, against the requirements and the changed plan alone, which gave R18 to R20.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +95,24 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - fill_ready, desc_ready and res_valid came from flops that the synchronized reset cleared one edge late. A beat could be taken at the third edge that sampled rst_n low, when the logic behind the port was already in reset, and was lost.
      - The three port signals are gated by the synchronized reset, so they fall in the same cycle as the logic enters reset.
      - reset_main (main reset during fill, during result output and during BIST)
+   * - R17
+     - high
+     - The accumulators faced west into the query channel, so their 1,042 pins and the query macro's 267 left the bank's west end through the 30 um gap between them, and the part_ pins sat beside the south macro row. Global routing on M2 to M5 overflowed by 38,267 after three extra iterations.
+     - The accumulators face east into a channel of their own, and the bank pins move to 43.5 to 98.3 um, facing the center band. The bank becomes 226.0 x 138.8 um at the same utilization, and the port budgets are derived again for the new pin span (600 ps each way stands).
+     - bank global route and detailed route run (overflow, setup and hold on the global routes), floorplan check in CI
+   * - R18
+     - medium
+     - With both accumulators mirrored (MY), u_acc1 put 512 of its 521 pins into the part of its channel beside u_latent5, which is closed at one end for 35.5 um. About 100% of the vertical tracks there were needed, and setup fell to -238 ps at u_acc/u_fsum on the global routes.
+     - u_acc1 is placed R180, so its pins face the center band like u_acc0's.
+     - bank global route run (overflow and setup on the global routes)
+   * - R19
+     - medium
+     - With the new pin span the staging macros, 70 um from the die's middle, stood with their backs 2.7 um from the west banks' pins and would block them on M2 to M4. At the middle the merge logic has only the rows beside the pin spans, about 5,000 um2 for 4,076 um2 of merge, and north and south part_data bits are 98 to 147 um apart.
+     - The staging macros move to the die's middle, below the pins, and the floorplan script stops if a staging macro reaches the banks' lowest pin. Merge timing is judged on the placed top.
+     - top placement run on the new floorplan (merge lane slack, utilization)
+   * - R20
+     - low
+     - The bank port budget for part_ outputs left out the merge's exponent subtract and zero test ahead of the spine's first register (about 70 ps).
+     - The derivation counts it. The top's margin on bank outputs falls from about 380 to 310 ps, and the 600 ps budget stands.
+     - top timing against the bank views in func and mbist, and flat timing
+

@@ -42,9 +42,15 @@ Stages
    * - bank clock tree and repair
      - ``flow/attn_bank/cts.tcl``
      - ``4_1_tree.odb``, ``4_cts.odb``
-   * - routing, fill, netlist and parasitics
-     - ``flow/scripts/route.tcl``
-     - ``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+   * - global route and repair
+     - ``flow/scripts/grt.tcl``
+     - ``5_1_grt.odb``
+   * - detailed route, fill and netlist
+     - ``flow/scripts/droute.tcl``
+     - ``5_2_route.odb``, ``6_final.odb``, ``6_final.v``
+   * - parasitics and final timing
+     - ``flow/scripts/final.tcl``
+     - ``6_final.spef``
    * - GDS and layout picture
      - ``flow/scripts/gds.tcl``, ``flow/scripts/picture.py``
      - ``6_final.def``, ``6_final.gds``, ``attn_bank_route.png``
@@ -54,7 +60,8 @@ Stages
 
 The make targets are ``synth-<level>``, ``floorplan-<level>`` and ``place-<level>``, with
 ``synth``, ``floorplan`` and ``place`` for both levels. The bank continues with
-``cts-attn_bank``, ``route-attn_bank``, ``gds-attn_bank`` and ``views-attn_bank``.
+``cts-attn_bank``, ``grt-attn_bank``, ``route-attn_bank``, ``gds-attn_bank`` and
+``views-attn_bank``.
 ``NUM_CORES`` (default 4) sets the threads of each run. ``check-floorplan-<level>`` runs
 ``scripts/check_floorplan.tcl`` on the placed database.
 
@@ -107,16 +114,17 @@ From west to east the bank holds:
 
 - ``u_query`` on the outer edge, pins facing east.
 - The query channel of 14.04 um.
-- ``u_acc0`` above and ``u_acc1`` below the bank's middle line, pins facing west into the query
-  channel. The query channel opens through the 30 um gap between them into the center band.
+- ``u_acc0`` above and ``u_acc1`` below the bank's middle line, pins facing east into a channel
+  of their own. The query channel opens through the 30 um gap between them into the center band.
+- The accumulator channel of 14.04 um.
 - Tile buffer 0 (``u_latent0..4``) in a row along the north edge and buffer 1 (``u_latent5..9``)
   along the south edge. In each row the first and second macros and the third and fourth face
   each other across a channel, backs abutted, and the fifth faces a channel that opens on the pin
   band. Every channel opens south or north into the center band, where the lanes sit.
 - The pin band, 20 um wide and free of macros, which holds the 571 pins and their port registers.
 
-The width follows from this row: 1.08 (core margin) + 16.72 + 14.04 + 33.25 + 5 x 16.72 +
-3 x 14.04 + 20 + 1.08, rounded up to sites, gives 212.0 um. The height follows from the area:
+The width follows from this row: 1.08 (core margin) + 16.72 + 14.04 + 33.25 + 14.04 +
+5 x 16.72 + 3 x 14.04 + 20 + 1.08, rounded up to sites, gives 226.0 um. The height follows from the area:
 
    height = (macro area + cell area x growth) / 0.54 / width
 
@@ -128,12 +136,15 @@ therefore a few points under 54%, and ``check_floorplan.tcl`` allows 5 points fo
 hold repair.
 
 The macros block M1 to M4, so nothing crosses the macro rows or the accumulator column on a
-horizontal layer (M2 or M4). Every signal between the west end (the query macro, the
-accumulators and the logic around them) and the rest of the bank passes the gap between the
-accumulators. With a 14.04 um gap, 628 placed nets crossed it against about 495 horizontal tracks
-after the router's 25% reserve. Global routing still overflowed by 38,267 after three of its
-extra iterations, most of it around the gap and in the pocket south of ``u_acc1``. A 30 um gap
-gives about 1,050 tracks and still fits the bank's height.
+horizontal layer (M2 or M4). In the first floorplan the accumulators faced west into the query
+channel, so their 1,042 pins and the query macro's 267 left the west end through the gap between
+them. With a 14.04 um gap, 628 placed nets crossed it against about 495 horizontal tracks after
+the router's 25% reserve. A 30 um gap (about 1,050 tracks) still overflowed by 38,267 after three
+of the router's extra iterations, most of it at the gap, in the pocket south of ``u_acc1`` and
+beside the south macro row, where the pins then were. The accumulators now face east into a
+channel of their own, which opens north and south into the center band, and only the query
+macro's traffic passes the gap. The bank is 14 um wider and, at the same utilization, 9 um
+lower. Global routing then ends with no overflow.
 
 The corners beside the query macro and above and below the accumulators open only on the query
 channel. Global placement filled them with drain and accumulator logic, whose wires then had to
@@ -148,8 +159,9 @@ is then 212.0 x 167.4 um instead of about 210 x 140.
 Bank pins
 ---------
 
-All 571 signal pins are on the east edge in M4, two tracks apart (0.096 um), from 4.8 um above
-the south corner up to 59.6 um. Because the south banks are mirrored, the south end of every bank
+All 571 signal pins are on the east edge in M4, two tracks apart (0.096 um), from 43.5 um above
+the south corner up to 98.3 um. That span faces the center band, since the south macro row (up to
+43.1 um) blocks M2 and M4 and its pins would have to run north along the pin band first. Because the south banks are mirrored, the south end of every bank
 lies at the die's middle, where the fill broadcast, the drain and the merge meet. The order from
 the south is: ``part_data``, ``part_valid``, the command outputs, ``clk``, the command inputs,
 ``fill_*``, ``rst_n``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
@@ -163,11 +175,13 @@ the period at the bank's pin from these figures (slow corner, 5% derate included
 
 - Period 1,111 ps less 33 ps of setup uncertainty leaves 1,078 ps.
 - Clock to output of a DFFHQN at about 10 fF is 65 ps, and setup is 15 ps.
+- In the spine each ``part_data`` term passes the merge's exponent subtract and zero test
+  before its first register, about 70 ps.
 - Inside the bank a port register sits within the 20 um pin band: port buffer and wire 35 ps.
-- At the top the bank pins lie within 66 um of the die's middle line (channel half width 5.4,
-  core margin 1.1 and the pin span of 59.6 um), and the spine is 50 um wide, so the longest wire
-  from a spine register to a bank pin is about 116 um. On M6 and M7 (about 12 ohm/um and
-  0.16 fF/um) with one buffer and one repeater that is about 80 ps.
+- At the top the bank pins lie within 105 um of the die's middle line (channel half width 5.4,
+  core margin 1.1 and the pins' top end at 98.3 um), and the spine is 50 um wide, so the longest
+  wire from a spine register to a bank pin is about 155 um. On M6 and M7 (about 12 ohm/um and
+  0.16 fF/um) with one buffer and two repeaters that is about 105 ps.
 - The trees of the two levels are balanced at the top. We allow 100 ps of skew between the
   spine's registers and the bank's.
 
@@ -180,22 +194,23 @@ the period at the bank's pin from these figures (slow corner, 5% derate included
      - Spare (ps)
      - Budget at the pin (ps)
    * - input (``fill_*``, ``cmd_*``, ``bist_sel``, ``bist_start``, ``rst_n``)
-     - 65 + 80 + 100 = 245
+     - 65 + 105 + 100 = 270
      - 35 + 15 = 50
-     - 783
+     - 758
      - 600
    * - output (``part_*``, ``cmd_*_done``, ``bist_done``, ``bist_fail``)
-     - 80 + 15 + 100 = 195
+     - 105 + 70 + 15 + 100 = 290
      - 65 + 35 = 100
-     - 783
+     - 688
      - 600
 
-The budget is the outside share plus about half of the spare, rounded down to 600 ps both ways.
-The bank then keeps about 430 ps of margin on inputs and 380 ps on outputs, and the top about
-350 and 400 ps. The same 600 ps holds in mbist, which runs at the functional clock.
+The budget is the outside share plus about half of the spare, rounded to 600 ps both ways. The
+bank then keeps about 430 ps of margin on inputs and 380 ps on outputs, and the top about 330 and
+310 ps. The longest wires run from the pins' far end (104 um from the middle) to spine registers
+beside the staging macros. The same 600 ps holds in mbist, which runs at the functional clock.
 
 In shift the clock is 10 ns and the top's scan ports have 5 ns outside. The bank's scan pins lie
-about 200 um of wire from the north edge, about 150 ps with repeaters, plus the 100 ps of skew,
+up to about 250 um of wire from the north edge, about 190 ps with repeaters, plus the 100 ps of skew,
 so every bank port gets 5,500 ps in shift and the bank keeps 4,467 ps. The minimum delay is 0 in
 every case, counted like the maximum from the mean clock arrival at the bank's registers.
 
@@ -204,16 +219,17 @@ These budgets stand as ``[[timing.port]]`` entries in ``signoff/attn_bank.toml``
 Top floorplan
 -------------
 
-The die is two bank columns around the 50 um spine: 2 x (2.16 + 212.0) + 50 = 478.4 um wide, and
-2 x (2.16 + 148.0) + 10.8 = 311.0 um high for the LANES = 4 bank outline. The north and south banks are 10.8 um apart (40 rows),
+The die is two bank columns around the 50 um spine: 2 x (2.16 + 226.0) + 50 = 506.3 um wide, and
+2 x (2.16 + 138.8) + 10.8 = 292.7 um high. The north and south banks are 10.8 um apart (40 rows),
 under the 12 um limit on plain channels. ``u_bank_nw`` is placed R0, ``u_bank_sw`` MX,
 ``u_bank_ne`` MY and ``u_bank_se`` R180, so every bank's pins face the spine and one abstract
 serves all four. The die is larger than the first estimate of 470 x 300 um because the bank is.
 
-The banks' pins fill the spine within 66 um of the die's middle, where the merge logic belongs.
-The staging macros ``u_stage0`` and ``u_stage1`` therefore sit just beyond that band, 70 um above
-and below the middle line. Each is mirrored (MY), with its pins facing a 14.04 um channel to the
-east banks and its back 2.7 um from the west banks, whose pins lie elsewhere.
+The banks' pins lie between 49 and 104 um from the die's middle, above and below it. The merge
+logic belongs there. The staging macros ``u_stage0`` and ``u_stage1`` sit inside that band, from
+1.1 um to 47.9 um above and below the middle line. Each is mirrored (MY), with its pins facing a
+14.04 um channel to the east banks and its back 2.7 um from the west banks, which have no pins
+there. A staging macro beside a west bank's pins would block them on M2 to M4.
 
 The fill, descriptor, APB and test pins and the clock and reset pins are on the north edge, and
 the result port on the south edge, all in M5 on a 0.192 um pitch centred on the spine.
@@ -268,18 +284,18 @@ builds the bank's tree in these steps:
 Routing
 -------
 
-``route.tcl`` routes the bank on M2 to M5 with the platform's capacity reduction of 25% on
+``grt.tcl`` routes the bank globally on M2 to M5 with the platform's capacity reduction of 25% on
 every layer. Global routing must finish without overflow, and the stage stops otherwise, after
 saving ``5_1_grt_failed.odb`` and the congestion report. Setup and hold are repaired again on
-the global routes at both corners. Detailed routing starts only if the worst setup slack at SS
-and the worst hold slack at FF are both within 50 ps of zero (``ROUTE_SLACK_LIMIT``), because it
-takes most of the stage's time.
+the global routes at both corners. The stage fails unless the worst setup slack at SS
+and the worst hold slack at FF are both within 50 ps of zero (``ROUTE_SLACK_LIMIT``), because
+detailed routing (``droute.tcl``) takes most of the flow's time.
 
 The kit's technology LEF has no antenna rules and the library has no diode, so there is nothing
 to repair. ``check_antennas`` still runs after detailed routing. The rows are filled with
 ``FILLER`` and ``FILLERxp5`` cells only, since decap cells placed after routing can break
-spacing to the wires. The database is written before extraction, which drops the router's
-patches, and the SPEF comes from OpenRCX with the platform's rules.
+spacing to the wires. ``final.tcl`` extracts the SPEF with OpenRCX and the platform's rules and
+reports timing at both corners.
 
 ``gds.tcl`` writes the DEF and streams it with KLayout and the platform's layer table. The
 ``.lyt`` names its LEF files relative to the DEF, and a LEF that is not found only costs the GDS

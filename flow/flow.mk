@@ -38,12 +38,16 @@ place-attn_bank: floorplan-attn_bank
 abstract-attn_bank: place-attn_bank
 	$(call stage,attn_bank,abstract)
 
-.PHONY: cts-attn_bank route-attn_bank gds-attn_bank views-attn_bank
+.PHONY: cts-attn_bank grt-attn_bank route-attn_bank gds-attn_bank views-attn_bank
 cts-attn_bank: place-attn_bank
 	$(call stage,attn_bank,cts)
 
-route-attn_bank: cts-attn_bank
-	$(call stage,attn_bank,route)
+grt-attn_bank: cts-attn_bank
+	$(call stage,attn_bank,grt)
+
+route-attn_bank: grt-attn_bank
+	$(call stage,attn_bank,droute)
+	$(call stage,attn_bank,final)
 
 gds-attn_bank: route-attn_bank
 	$(call stage,attn_bank,gds)
@@ -83,6 +87,24 @@ floorplan-bukhara_attn: synth-bukhara_attn $(BANK_ABSTRACT)
 place-bukhara_attn: floorplan-bukhara_attn
 	$(call stage,bukhara_attn,place)
 	for mode in func shift mbist; do SIGNOFF_MODE=$$mode $(call stage,bukhara_attn,modes) || exit 1; done
+
+# The top's GDS takes in the routed bank's, which is a file target for the same reason.
+$(BUILD_ROOT)/attn_bank/6_final.gds:
+	$(MAKE) gds-attn_bank
+
+.PHONY: cts-bukhara_attn grt-bukhara_attn route-bukhara_attn gds-bukhara_attn
+cts-bukhara_attn: place-bukhara_attn
+	$(call stage,bukhara_attn,cts)
+
+grt-bukhara_attn: cts-bukhara_attn
+	$(call stage,bukhara_attn,grt)
+
+route-bukhara_attn: grt-bukhara_attn
+	$(call stage,bukhara_attn,droute)
+	$(call stage,bukhara_attn,final)
+
+gds-bukhara_attn: route-bukhara_attn $(BUILD_ROOT)/attn_bank/6_final.gds
+	$(call stage,bukhara_attn,gds)
 
 # CHECKS
 .PHONY: check-floorplan-attn_bank check-floorplan-bukhara_attn

@@ -40,13 +40,15 @@ lassign [macro_size fakeram_256x128] query_width query_height
 lassign [macro_size fakeram7_64x256] acc_width acc_height
 
 # COLUMNS, WEST TO EAST
-# Query on the outer edge facing east, the accumulators facing it across the query channel.
+# Query on the outer edge facing east, the accumulators beside it facing east into a channel
+# of their own. Their 1,042 pins then leave through that channel rather than through the gap
+# between the two accumulators, where global route overflowed with them facing the query.
 set margin $::env(CORE_MARGIN)
 set query_x $margin
 set acc_x [snap [expr {$query_x + $query_width + $channel}] $site_width]
 
 # Tile buffer rows: facing pairs around a channel, backs abutted, the fifth macro facing the pin band.
-set column_x [snap [expr {$acc_x + $acc_width}] $site_width]
+set column_x [snap [expr {$acc_x + $acc_width + $channel}] $site_width]
 set latent_x {}
 set latent_side {}
 foreach slot {0 1 2 3 4} {
@@ -95,11 +97,13 @@ proc place_on_rows {name x y orientation {round floor}} {
 
 set middle [expr {$die_height / 2.0}]
 place_on_rows u_query/u_macro $query_x [expr {$middle - $query_height / 2.0}] [facing fakeram_256x128 east]
-# Every signal between the bank's west end and the rest passes the gap between the
-# accumulators on M2 and M4, since the macros block M1 to M4. The gap is sized for that
-# traffic, not for taps.
-place_on_rows u_acc0/u_macro $acc_x [expr {$middle + $acc_gap / 2.0}] [facing fakeram7_64x256 west] ceil
-place_on_rows u_acc1/u_macro $acc_x [expr {$middle - $acc_gap / 2.0 - $acc_height}] [facing fakeram7_64x256 west]
+# Signals between the query column and the rest pass the gap between the accumulators on
+# M2 and M4, since the macros block M1 to M4. The gap is sized for that traffic, not for taps.
+place_on_rows u_acc0/u_macro $acc_x [expr {$middle + $acc_gap / 2.0}] [facing fakeram7_64x256 east] ceil
+# u_acc1 is also turned upside down (R180), so that its pins, which crowd one end of the macro,
+# face the center band and not the pocket beside u_latent5.
+place_on_rows u_acc1/u_macro $acc_x [expr {$middle - $acc_gap / 2.0 - $acc_height}] \
+  [dict get {R0 MX MY R180} [facing fakeram7_64x256 east]]
 
 foreach slot {0 1 2 3 4} {
   set x [lindex $latent_x $slot]
@@ -109,10 +113,10 @@ foreach slot {0 1 2 3 4} {
 }
 
 # DEAD-END CORNERS
-# The corners beside the query macro and the accumulators open only on the query channel,
-# and the macros around them block M1 to M4. Logic placed there must route out through the
-# query channel and the accumulator gap, which the macro pins already fill, so global
-# placement keeps out of them. The blockages are soft because the corners hold taps.
+# The corners above u_acc0 and below u_acc1 open only on the two narrow channels beside them,
+# and the macros around them block M1 to M4. Logic placed there must route out through
+# channels that the macro pins already fill, so global placement keeps out of them. The
+# blockages are soft because the corners hold taps.
 set query_box [[$block findInst u_query/u_macro] getBBox]
 set acc0_box [[$block findInst u_acc0/u_macro] getBBox]
 set acc1_box [[$block findInst u_acc1/u_macro] getBBox]

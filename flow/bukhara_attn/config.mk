@@ -15,8 +15,27 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export HARDENED_LEFS   = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank/attn_bank.lef
-export HARDENED_LIBS   = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank/attn_bank.lib
+
+# BANK VIEWS
+# BANK_VIEWS = place takes the abstract of the placed bank, final the views of the routed
+# bank. Each gives one Liberty view per corner, and HARDENED_LIBS is the slow one.
+BANK_VIEWS ?= place
+BANK_DIR    = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank
+ifeq ($(BANK_VIEWS),final)
+export HARDENED_LEFS    = $(BANK_DIR)/attn_bank_final.lef
+export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_final_SS.lib
+export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_final_TT.lib
+export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_final_FF.lib
+else ifeq ($(BANK_VIEWS),place)
+export HARDENED_LEFS    = $(BANK_DIR)/attn_bank.lef
+export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank.lib
+export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_place_TT.lib
+export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_place_FF.lib
+else
+$(error BANK_VIEWS must be place or final)
+endif
+export HARDENED_LIBS = $(HARDENED_LIBS_SS)
+export HARDENED_GDS  = $(BANK_DIR)/6_final.gds
 
 # SYNTHESIS
 export ASAP7_USE_VT            = LVT RVT SLVT
@@ -32,7 +51,7 @@ export CORE_MARGIN    = 2.16
 export SPINE_WIDTH    = 50
 export BANK_CHANNEL   = 10.8
 export MACRO_CHANNEL  = 14.04
-export STAGE_OFFSET   = 70
+export STAGE_OFFSET   = 1.08
 export PIN_PITCH      = 0.192
 export MACRO_ROW_HALO = 2
 export TAP_DISTANCE   = 25
@@ -56,3 +75,13 @@ export MAX_WIRE_LENGTH   = 80
 export SETUP_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export CTS_BUFFER          = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 60
+export HOLD_MARGIN         = 6
+
+# ROUTING
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_SLACK_LIMIT  = 50
+export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

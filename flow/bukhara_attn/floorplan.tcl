@@ -75,14 +75,27 @@ foreach row $channel_rows {
 puts "[llength $channel_rows] channel rows cut back to the spine"
 
 # STAGING MACROS
-# The banks' pins meet within about 66 um of the die's middle, where the merge sits, so the
-# staging macros go just beyond that band, backs to the west banks, pins facing the spine.
+# The banks' pins start about 49 um from the die's middle, so the staging macros sit in the
+# middle below that band, backs to the west banks and pins facing the spine. A macro's back
+# beside a west bank's pins would cut them off on M2 to M4.
 set middle [expr {$die_height / 2.0}]
 set stage_x [snap [expr {$spine_x + $spine - $channel - $stage_width}] $site_width]
 set stage_offset [snap $::env(STAGE_OFFSET) $row_height]
-place_macro -macro_name u_stage0/u_macro -location [list $stage_x [expr {$middle + $stage_offset}]] -orientation MY
-place_macro -macro_name u_stage1/u_macro \
-  -location [list $stage_x [expr {$middle - $stage_offset - $stage_height}]] -orientation MY
+set stage0_y [expr {$middle + $stage_offset}]
+set stage1_y [expr {$margin + floor(($middle - $stage_offset - $stage_height - $margin) / $row_height + 1e-6) * $row_height}]
+
+set lowest_pin $bank_height
+foreach mterm [[[ord::get_db] findMaster attn_bank] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} { continue }
+  set lowest_pin [expr {min($lowest_pin, [[$mterm getBBox] yMin] / double($dbu))}]
+}
+set pin_distance [expr {$north_y + $lowest_pin - $middle}]
+if {$stage_offset + $stage_height >= $pin_distance} {
+  error [format "staging macros reach %.2f um from the middle, the banks' pins start at %.2f um" \
+    [expr {$stage_offset + $stage_height}] $pin_distance]
+}
+place_macro -macro_name u_stage0/u_macro -location [list $stage_x $stage0_y] -orientation MY
+place_macro -macro_name u_stage1/u_macro -location [list $stage_x $stage1_y] -orientation MY
 foreach name {u_stage0/u_macro u_stage1/u_macro} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
