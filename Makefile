@@ -3,6 +3,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 -include tests/tests.mk
+include scripts/scripts.mk
 
 
 .PHONY: all lint model-check function early-attn_bank early-bukhara_attn ci ci-bank ci-top clean
@@ -13,8 +14,9 @@ all: place check-floorplan-attn_bank
 TOP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module bukhara_attn $(TOP_FILES) \
-	  models/fakeram_256x64.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv tb/bench_fault_pkg.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN tests/lint_waivers.vlt --top-module bukhara_attn $(TOP_FILES) \
+	  models/fakeram_256x64.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv tb/bench_fault_pkg.sv \
+	  $(MERGE_CELLS)
 
 model-check:
 	mkdir -p $(BUILD_ROOT)/model
@@ -54,6 +56,41 @@ ci-bank: place-attn_bank
 
 ci-top: synth-bukhara_attn
 	$(MAKE) early-bukhara_attn
+
+# FULL SIGN-OFF
+# Both levels from synthesis to GDS, the bank's views, `signoff run` on each level in every mode
+# and corner, and the project's own checks. Each step runs whatever the earlier ones gave, and
+# the summary lists every verdict; the target fails unless all of them pass.
+SIGNOFF_BANK_VIEWS = -D bank_slow=$(BUILD_ROOT)/attn_bank/attn_bank_final_SS.lib \
+  -D bank_typical=$(BUILD_ROOT)/attn_bank/attn_bank_final_TT.lib -D bank_fast=$(BUILD_ROOT)/attn_bank/attn_bank_final_FF.lib \
+  -D bank_lef=$(BUILD_ROOT)/attn_bank/attn_bank_final.lef -D bank_gds=$(BUILD_ROOT)/attn_bank/6_final.gds
+SIGNOFF_LOG = $(BUILD_ROOT)/signoff/summary
+
+.PHONY: signoff signoff-attn_bank signoff-bukhara_attn own-checks
+signoff:
+	rm -rf $(SIGNOFF_LOG)
+	mkdir -p $(SIGNOFF_LOG)
+	-$(MAKE) function > $(SIGNOFF_LOG)/function.log 2>&1; echo "function $$?" >> $(SIGNOFF_LOG)/steps.txt
+	-$(MAKE) gds-bukhara_attn views-attn_bank > $(SIGNOFF_LOG)/flow.log 2>&1; echo "flow $$?" >> $(SIGNOFF_LOG)/steps.txt
+	-$(MAKE) signoff-attn_bank > $(SIGNOFF_LOG)/attn_bank.log 2>&1; echo "signoff-attn_bank $$?" >> $(SIGNOFF_LOG)/steps.txt
+	-$(MAKE) signoff-bukhara_attn > $(SIGNOFF_LOG)/bukhara_attn.log 2>&1; echo "signoff-bukhara_attn $$?" >> $(SIGNOFF_LOG)/steps.txt
+	-$(MAKE) -k own-checks > $(SIGNOFF_LOG)/own_checks.log 2>&1; echo "own-checks $$?" >> $(SIGNOFF_LOG)/steps.txt
+	for level in function attn_bank bukhara_attn; do \
+	  printf '%-14s %s\n' $$level "$$(grep -h '^SIGNOFF' $(SIGNOFF_LOG)/$$level.log | tail -1 | grep . || echo 'no verdict')"; \
+	done | tee $(SIGNOFF_LOG)/verdicts.txt
+	cat $(SIGNOFF_LOG)/steps.txt
+	! grep -v ' 0$$' $(SIGNOFF_LOG)/steps.txt
+
+signoff-attn_bank:
+	signoff run signoff/attn_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/attn_bank
+
+signoff-bukhara_attn:
+	signoff run signoff/bukhara_attn.toml $(SIGNOFF_BANK_VIEWS) -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/bukhara_attn
+
+# The project's own checks of the routed levels, on the files of the sign-off runs.
+own-checks: STAGE_DB = 6_final.odb
+own-checks: check-floorplan-attn_bank check-floorplan-bukhara_attn check-slvt-attn_bank check-slvt-bukhara_attn \
+  reset-x merge-latency scan-shift flat-timing macro-paths ir-total
 
 clean:
 	rm -rf $(BUILD_ROOT)/attn_bank $(BUILD_ROOT)/bukhara_attn $(BUILD_ROOT)/signoff $(BUILD_ROOT)/model

@@ -380,7 +380,7 @@ STATUS
 
 The engine is idle when no pair is open, no descriptor is queued, no fill beat is pending, no bank holds a tile, no drain is in progress, the merge pipeline, staging and output stage are empty and the last res_last beat of head 1 has been accepted. ENGINE_BUSY stays 0 during a BIST run. Bits 1, 2, 3, 5 and 6 live in the main domain and read 0 while it is in reset. MBIST_REFUSED lives in the APB domain.
 
-A change in the main domain is seen in STATUS within four cycles of the APB domain clock. A testbench must poll STATUS rather than expect a bit at a fixed cycle. A clear of DESC_ERROR crosses to the main domain and back, and DESC_ERROR reads 0 from the write until the clear has completed.
+A change in the main domain is seen in STATUS within four cycles of the APB domain clock. MAIN_ACTIVE rises 32 cycles of clk after the main domain leaves reset. A testbench must poll STATUS rather than expect a bit at a fixed cycle. A clear of DESC_ERROR crosses to the main domain and back, and DESC_ERROR reads 0 from the write until the clear has completed.
 
 MBIST_CTRL and STATUS_CLEAR
 ---------------------------

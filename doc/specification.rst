@@ -447,7 +447,7 @@ rst_n resets the main domain and apb_rst_n the APB domain. Both are active low, 
 
 A reset of one domain alone leaves the other running:
 
-- A main reset clears the spine, the banks, the descriptor queue, the pair and the result in flight. Memory contents are not cleared. A BIST run is aborted, and MBIST_BUSY, MBIST_DONE, the fail map and DESC_ERROR read 0. The APB domain keeps working, and STATUS shows MAIN_ACTIVE = 0.
+- A main reset clears the spine, the banks, the descriptor queue, the pair and the result in flight. Memory contents are not cleared. A BIST run is aborted, and MBIST_BUSY, MBIST_DONE, the fail map and DESC_ERROR read 0. The APB domain keeps working, and STATUS shows MAIN_ACTIVE = 0. MAIN_ACTIVE stays 0 for 32 cycles of clk after the synchronized reset ends, and the main-domain bits of STATUS and the fail map read 0 whenever the APB domain sees MAIN_ACTIVE = 0, because a reset of the minimum width is shorter than one APB clock period and could otherwise pass unseen. The main domain answers no START or clear request during those cycles, and the held START outcome and the BIST fail map are not reset, so neither changes while the APB side may still sample it.
 - An APB reset clears the register file, MBIST_REFUSED and the APB side of the START handshake. Traffic goes on. A BIST run in progress completes, and its DONE and fail map are seen once the APB reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. fill_ready, desc_ready and res_valid are 0 while the main domain is in reset and for the two synchronizer cycles after rst_n rises, and the APB slave ignores every access while the APB domain is in reset. The edges at which the ports resume are given in the Bukhara-ATTN interface.
@@ -457,7 +457,7 @@ The START request crosses from the APB domain to the main domain by a four-phase
 - A START while a request is still pending, from its write until its outcome has returned, is ignored.
 - A START written after the outcome has returned but while the acknowledge is still high is held and sent when the acknowledge falls. The same holds for an acknowledge left high by an APB reset.
 - A START while MAIN_ACTIVE = 0 is refused at once. MBIST_REFUSED is set and no request is raised.
-- If the main domain enters reset while a request is pending, the request is dropped and MBIST_REFUSED is set.
+- If the main domain enters reset while a request is pending, the request is dropped and MBIST_REFUSED is set. This holds from the write until the outcome has returned to the APB domain, so also when the main domain had already taken the request: the reset aborts the run that it started.
 - If the APB domain is reset while a request is pending, the request is dropped on the APB side. The main domain may already have taken it, in which case the run goes on.
 
 Modes
@@ -543,7 +543,7 @@ Every bank pin is on the spine-facing edge. The plan puts the pins near the bank
 
 Within a bank, tile buffer 0 forms a row along the north edge and buffer 1 a row along the south edge. The macros are paired so that their pins face a shared channel of at least 14 um that opens toward the center, because a narrower channel holds rows too short for taps. The lanes sit in the center band between the rows. The outer end holds two macro columns, with the query macro on the outer edge and the two accumulators beside it. A gap between the accumulators lets the query macro's channel open inward. Macros stay in R0 and its mirrors, because their pins lie on one vertical edge in M4. A script places them from their LEF sizes, and the outline follows from it. The spine-facing edge is kept free of macros for about 570 pins and the port registers.
 
-The spine is about 50 um wide. The fill and descriptor intake and the APB block sit at its north edge, the merge unit and the two staging macros in the middle, and the output stage at the south edge. The plain channels between the north and south banks are at most 12 um wide.
+The spine is 58 um wide. The fill and descriptor intake and the APB block sit at its north edge, the merge unit and the two staging macros in the middle, and the output stage at the south edge. The plain channels between the north and south banks are at most 12 um wide.
 
 Banks route on M1 to M5 and have their supply pins on M5. The top routes signals up to M7 and crosses the banks on M6 and M7. M8 and M9 carry the top's power mesh, which is fed at stated bump points rather than at every strap.
 

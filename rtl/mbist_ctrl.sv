@@ -50,19 +50,26 @@ module mbist_ctrl (
       running <= 1'b0;
       restarted <= '0;
       mbist_done <= 1'b0;
-      mbist_fail <= '0;
     end else if (accept) begin
       running <= 1'b1;
       restarted <= '0;
       mbist_done <= 1'b0;
-      mbist_fail <= '0;
     end else if (running) begin
       restarted <= restarted | ~engine_done;
       if (finished) begin
         running <= 1'b0;
         mbist_done <= 1'b1;
-        mbist_fail <= engine_fail;
       end
+    end
+  end
+
+  // The map has no reset. A main reset drops mbist_done, and the APB side may still capture the
+  // map while its copy of mbist_done falls, so the map must not change in that cycle.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      mbist_fail <= '0;
+    end else if (rst_n && running && finished) begin
+      mbist_fail <= engine_fail;
     end
   end
 

@@ -47,17 +47,25 @@ module spine_apb (
 
   // MAIN DOMAIN STATUS
   // Status levels leave the main domain from flops, so no glitch reaches a synchronizer.
+  // A main reset of the minimum width is shorter than one APB clock period, so main_active_q
+  // stays low for 32 more cycles and the APB side sees every reset. No request is answered
+  // meanwhile, so the APB side has dropped the requests that the reset cut before any answer.
+  logic [5:0] active_count;
   logic main_active_q;
   logic engine_busy_q;
   logic desc_error_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
+      active_count <= '0;
       main_active_q <= 1'b0;
       engine_busy_q <= 1'b0;
       desc_error_q <= 1'b0;
     end else begin
-      main_active_q <= main_active;
+      if (!active_count[5]) begin
+        active_count <= active_count + 6'd1;
+      end
+      main_active_q <= main_active && active_count[5];
       engine_busy_q <= engine_busy;
       desc_error_q <= desc_error;
     end
@@ -93,7 +101,7 @@ module spine_apb (
     .q     (start_request_sync)
   );
 
-  assign start_request_seen = start_request_sync && apb_active;
+  assign start_request_seen = start_request_sync && apb_active && main_active_q;
   assign answer_done = start_waiting && start_done;
   assign answer_refused = !start_waiting && !start_ack && start_request_seen && !start_armed;
 
@@ -152,7 +160,7 @@ module spine_apb (
     .q     (clear_request_sync)
   );
 
-  assign clear_request_seen = clear_request_sync && apb_active;
+  assign clear_request_seen = clear_request_sync && apb_active && main_active_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -195,8 +203,13 @@ module spine_apb (
   logic [31:0] fail_low;
   logic [31:0] fail_high;
 
-  assign fail_low = mbist_done_shown ? fail_map[31:0] : '0;
-  assign fail_high = mbist_done_shown ? {10'd0, fail_map[53:32]} : '0;
+  // Main-domain results read as zero while the main domain is in reset, so that MAIN_ACTIVE
+  // falls in the same read as the bits that depend on it.
+  logic done_visible;
+
+  assign done_visible = mbist_done_shown && main_active_sync;
+  assign fail_low = done_visible ? fail_map[31:0] : '0;
+  assign fail_high = done_visible ? {10'd0, fail_map[53:32]} : '0;
   assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable;
 
@@ -375,12 +388,12 @@ module spine_apb (
   // STATUS
   assign status = {
     25'd0,
-    desc_error_sync && !clear_in_flight,
-    mbist_done_shown && (fail_map != '0),
+    desc_error_sync && !clear_in_flight && main_active_sync,
+    done_visible && (fail_map != '0),
     refused,
-    mbist_done_shown,
-    mbist_busy_sync || awaiting_done,
-    engine_busy_sync,
+    done_visible,
+    (mbist_busy_sync || awaiting_done) && main_active_sync,
+    engine_busy_sync && main_active_sync,
     main_active_sync
   };
 

@@ -1350,6 +1350,348 @@ module bukhara_attn_tb;
     wait_idle();
   endtask
 
+  // SHORT MAIN RESETS AGAINST BIST
+  // Every reset here is of the minimum width, shorter than one APB clock period, and falls between clk
+  // edges. STATUS is read back to back from before the reset until MAIN_ACTIVE reads 1 again.
+  localparam int PHASE_STEPS = 50;             // reset phases over one APB clock period
+  localparam int OFFSET_STEPS = 46;            // resets from 2.2 ns before a START write to 48 ns after it
+  localparam int END_RUNS = 11;
+  localparam int END_OFFSETS [END_RUNS] = '{-4, -3, -2, -1, 0, 2, 4, 8, 14, 22, 150};
+  localparam bit END_MAP_READS [END_RUNS] = '{0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1};
+  localparam int MAIN_RESET_CYCLES = 8;
+  localparam int STATUS_LAG = 4;               // APB cycles for a main-domain change to reach STATUS
+  localparam int WATCH_READS = 40;
+
+  real setup_edge_ns = 0.0;                    // apb_clk edge that ended the last setup phase
+  real reset_fall_ns = 0.0;
+  real watch_time [$];
+  logic [11:0] watch_address [$];
+  logic [31:0] watch_data [$];
+  int flag_count [string];
+  longint bist_ready_cycles = 0;               // desc_ready low for a whole BIST run
+
+  always @(posedge apb_clk) begin
+    if (apb_psel && !apb_penable) setup_edge_ns = $realtime;
+  end
+
+  // The first case of each kind fails the run, and the rest are counted for the summary
+  function automatic void flag(string kind, string detail);
+    if (!flag_count.exists(kind)) begin
+      flag_count[kind] = 0;
+      fail($sformatf("%s: %s", kind, detail));
+    end
+    flag_count[kind]++;
+  endfunction
+
+  // $realtime is copied to a real first, because Verilator reads it in whole nanoseconds inside an expression.
+  function automatic bit near_clk_edge();
+    real now_ns;
+    longint period_ps;
+    longint phase_ps;
+    longint rise_ps;
+    now_ns = $realtime;
+    period_ps = longint'(period_ns * 1000.0);
+    phase_ps = longint'(now_ns * 1000.0) % period_ps;
+    rise_ps = period_ps - period_ps / 2;
+    return phase_ps < 50 || phase_ps > period_ps - 50 || (phase_ps > rise_ps - 50 && phase_ps < rise_ps + 50);
+  endfunction
+
+  // rst_n moves only between clk edges, so no clocked process of the bench races it
+  task automatic short_main_reset();
+    while (near_clk_edge()) #0.05;
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    #(real'(MAIN_RESET_CYCLES) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // With the map the reads go STATUS, MBIST_FAIL0, STATUS, MBIST_FAIL1, so that every map read lies
+  // between two STATUS reads.
+  task automatic watch_reset(input bit with_map);
+    bit low_seen;
+    bit back;
+    logic [11:0] address;
+
+    watch_time.delete();
+    watch_address.delete();
+    watch_data.delete();
+    low_seen = 1'b0;
+    back = 1'b0;
+    apb_step();
+    for (int k = 0; k < WATCH_READS && !back; k++) begin
+      address = ADDRESS_STATUS;
+      if (with_map && k % 4 == 1) address = ADDRESS_FAIL0;
+      if (with_map && k % 4 == 3) address = ADDRESS_FAIL1;
+      apb_transfer(1'b0, address, 32'd0);
+      if (apb_error !== 1'b0) fail($sformatf("read of %h gave apb_pslverr", address));
+      watch_time.push_back(setup_edge_ns);
+      watch_address.push_back(address);
+      watch_data.push_back(apb_data);
+      if (address == ADDRESS_STATUS) begin
+        if (apb_data[0] === 1'b0) low_seen = 1'b1;
+        back = low_seen && apb_data[0] === 1'b1;
+      end
+    end
+  endtask
+
+  // Checks the reads of the last watch against the reset that it saw. map is the true fail map of the
+  // run that the reset met.
+  function automatic void check_watch(string what, logic [53:0] map, bit refused_allowed);
+    real settled_ns;
+    bit low_seen;
+    logic [31:0] data;
+    logic [31:0] expected;
+    string at;
+
+    // the main domain is in reset by the third clk edge, and STATUS shows it four APB cycles later
+    settled_ns = reset_fall_ns + 3.0 * period_ns + real'(STATUS_LAG) * APB_PERIOD_NS;
+    low_seen = 1'b0;
+    foreach (watch_data[k]) begin
+      data = watch_data[k];
+      at = $sformatf("%s, rst_n fell at %0.3f ns, read of %h sampled at %0.3f ns gave %h", what, reset_fall_ns,
+                     watch_address[k], watch_time[k], data);
+      if ($isunknown(data)) begin
+        flag("unknown bits read", at);
+        continue;
+      end
+
+      if (watch_address[k] == ADDRESS_STATUS) begin
+        if ((data & MAIN_ACTIVE) == 0) begin
+          low_seen = 1'b1;
+          if ((data & MAIN_BITS) != 0) flag("main-domain bit set while STATUS shows MAIN_ACTIVE 0", at);
+        end
+        if (watch_time[k] >= settled_ns && (data & (MBIST_BUSY | MBIST_DONE)) != 0)
+          flag("MBIST_BUSY or MBIST_DONE more than four APB cycles after a main reset", at);
+        if (((data & MBIST_FAIL) != 0) != ((data & MBIST_DONE) != 0 && map != '0))
+          flag("MBIST_FAIL disagrees with MBIST_DONE and the true map", at);
+        if (!refused_allowed && (data & MBIST_REFUSED) != 0) flag("MBIST_REFUSED with no START pending", at);
+        if ((data & (ENGINE_BUSY | DESC_ERROR)) != 0) flag("ENGINE_BUSY or DESC_ERROR with no traffic", at);
+        continue;
+      end
+
+      expected = (watch_address[k] == ADDRESS_FAIL0) ? map[31:0] : {10'd0, map[53:32]};
+      if (data != '0 && data != expected) flag("fail map read neither 0 nor the true map", at);
+      if (watch_time[k] >= settled_ns && data != '0) flag("fail map not 0 four APB cycles after a main reset", at);
+      if (k > 0 && k + 1 < watch_data.size() && (watch_data[k - 1] & MBIST_DONE) != 0 &&
+          (watch_data[k + 1] & MBIST_DONE) != 0 && data != expected)
+        flag("fail map read between two reads of MBIST_DONE is not the true map", at);
+    end
+
+    if (!low_seen) flag("MAIN_ACTIVE never read 0 after a short main reset", what);
+    else if ((watch_data[watch_data.size() - 1] & MAIN_ACTIVE) == 0)
+      flag("MAIN_ACTIVE not back within the reads", $sformatf("%s, %0d reads", what, WATCH_READS));
+  endfunction
+
+  // Polls STATUS after a START until the outcome shows, which must be an accepted run
+  task automatic start_accepted(input string what);
+    bit seen;
+    apb_write_ok(ADDRESS_MBIST_CTRL, 32'h1);
+    seen = 1'b0;
+    for (int i = 0; i < 20 && !seen; i++) begin
+      apb_read(ADDRESS_STATUS);
+      seen = (apb_data & (MBIST_BUSY | MBIST_REFUSED)) != 0;
+    end
+    if (!seen || $isunknown(apb_data) || (apb_data & (MBIST_BUSY | MBIST_REFUSED)) != MBIST_BUSY)
+      fail($sformatf("%s: START not accepted, STATUS %h", what, apb_data));
+  endtask
+
+  task automatic status_exactly(input logic [31:0] value, input string what);
+    apb_read(ADDRESS_STATUS);
+    if (apb_data !== value) fail($sformatf("%s: STATUS %h, expected %h", what, apb_data, value));
+  endtask
+
+  // A run cut by a reset at phase_ns after an apb_clk edge, then a new START
+  task automatic reset_in_run(input string what, input real phase_ns);
+    start_accepted(what);
+    repeat (pick(10, 200)) @(posedge clk);
+    fork
+      watch_reset(1'b0);
+      begin
+        @(posedge apb_clk);
+        #(phase_ns);
+        short_main_reset();
+      end
+    join
+    check_watch(what, '0, 1'b0);
+    status_exactly(MAIN_ACTIVE, what);
+  endtask
+
+  // A reset offset_ns after the apb_clk edge that ends the START write
+  task automatic reset_at_start(input real offset_ns, output bit refused, output bit busy_seen);
+    real write_ns;
+    string what;
+    string outcome;
+
+    apb_slip_ns = real'($urandom_range(999)) * period_ns / 1000.0;
+    repeat (2) @(posedge apb_clk);
+    fork
+      begin
+        apb_write_ok(ADDRESS_MBIST_CTRL, 32'h1);
+        watch_reset(1'b0);
+      end
+      begin
+        wait (apb_psel && !apb_penable && apb_pwrite && apb_paddr == ADDRESS_MBIST_CTRL);
+        @(posedge apb_clk);
+        write_ns = $realtime;
+        write_ns += APB_PERIOD_NS;
+        #(APB_PERIOD_NS + offset_ns);
+        short_main_reset();
+      end
+    join
+
+    what = $sformatf("reset %0.3f ns after the START write", reset_fall_ns - write_ns);
+    check_watch(what, '0, 1'b1);
+    busy_seen = 1'b0;
+    foreach (watch_data[k]) busy_seen |= (watch_data[k] & MBIST_BUSY) != 0;
+    apb_read(ADDRESS_STATUS);
+    refused = (apb_data & MBIST_REFUSED) != 0;
+    if ($isunknown(apb_data) || (apb_data & ~MBIST_REFUSED) != MAIN_ACTIVE)
+      fail($sformatf("%s: STATUS %h after MAIN_ACTIVE returned", what, apb_data));
+
+    // The main domain is in reset before it can see a request written after rst_n fell, so the request is
+    // still pending and must be dropped.
+    if (reset_fall_ns <= write_ns && !refused) fail($sformatf("%s: MBIST_REFUSED not set", what));
+    outcome = "not refused";
+    if (refused) outcome = "refused";
+    if (busy_seen) outcome = {outcome, ", MBIST_BUSY read before"};
+    $display("%s: %s", what, outcome);
+    if (refused) begin
+      apb_write_ok(ADDRESS_STATUS_CLEAR, MBIST_REFUSED);
+      apb_wait_status(MBIST_REFUSED, 32'd0, 10, "STATUS_CLEAR of MBIST_REFUSED");
+    end
+  endtask
+
+  // A run with a faulty macro, cut by a reset offset cycles from the end of the run. desc_ready is low
+  // for a fixed number of cycles in every run, and rises a cycle after the run ends.
+  task automatic reset_at_end(input string fault, input logic [53:0] map, input int offset, input bit with_map,
+                              output bit done_seen, output bit map_seen);
+    longint fall_cycle;
+    longint rise_cycle;
+    longint end_cycle;
+    string what;
+    string outcome;
+
+    bench_fault_pkg::fault_instance = fault;
+    bench_fault_pkg::fault_bit = $urandom;
+    bench_fault_pkg::fault_value = 1'($urandom);
+    apb_slip_ns = real'($urandom_range(999)) * period_ns / 1000.0;
+    what = $sformatf("reset %0d cycles from the end of a run with fault '%s'", offset, fault);
+    fork
+      start_accepted(what);
+      begin
+        @(negedge clk);
+        while (desc_ready !== 1'b0) @(negedge clk);
+        fall_cycle = cycle;
+      end
+    join
+
+    end_cycle = fall_cycle + bist_ready_cycles;
+    rise_cycle = -1;
+    fork
+      begin
+        while (cycle < end_cycle + longint'(offset) - 50) @(negedge clk);
+        watch_reset(with_map);
+      end
+      begin
+        while (cycle < end_cycle + longint'(offset)) begin
+          @(negedge clk);
+          if (desc_ready === 1'b1 && rise_cycle < 0) rise_cycle = cycle;
+        end
+        #(0.25 * period_ns);
+        short_main_reset();
+      end
+    join
+    if (rise_cycle != ((offset >= 0) ? end_cycle : -1))
+      fail($sformatf("bench: desc_ready rose in cycle %0d, not %0d, so the offsets are wrong", rise_cycle, end_cycle));
+
+    check_watch(what, map, 1'b0);
+    done_seen = 1'b0;
+    map_seen = 1'b0;
+    foreach (watch_data[k]) begin
+      done_seen |= watch_address[k] == ADDRESS_STATUS && (watch_data[k] & MBIST_DONE) != 0;
+      map_seen |= watch_address[k] != ADDRESS_STATUS && watch_data[k] != '0;
+    end
+    status_exactly(MAIN_ACTIVE, what);
+    apb_expect(ADDRESS_FAIL0, 32'hFFFF_FFFF, 32'd0, {what, ", MBIST_FAIL0"});
+    apb_expect(ADDRESS_FAIL1, 32'hFFFF_FFFF, 32'd0, {what, ", MBIST_FAIL1"});
+    bench_fault_pkg::fault_instance = "";
+    outcome = "";
+    if (done_seen) outcome = ", MBIST_DONE read";
+    if (map_seen) outcome = {outcome, ", fail map read"};
+    $display("%s%s", what, outcome);
+  endtask
+
+  task automatic test_reset_handshake();
+    string end_faults [6];
+    int end_bits [6];
+    longint fall_cycle;
+    bit refused;
+    bit busy_seen;
+    bit done_seen;
+    bit map_seen;
+    int refusals;
+    int busy_refusals;
+    int done_runs;
+    int map_runs;
+
+    power_on_reset();
+    status_exactly(MAIN_ACTIVE, "STATUS after reset");
+
+    // RESET DURING A RUN
+    for (int step = 0; step < PHASE_STEPS; step++)
+      reset_in_run($sformatf("reset %0.1f ns after an apb_clk edge", real'(step) * APB_PERIOD_NS / real'(PHASE_STEPS)),
+                   real'(step) * APB_PERIOD_NS / real'(PHASE_STEPS));
+
+    // a whole run after the last reset, which also measures desc_ready
+    fork
+      start_accepted("START after the last reset during a run");
+      begin
+        @(negedge clk);
+        while (desc_ready !== 1'b0) @(negedge clk);
+        fall_cycle = cycle;
+      end
+    join
+    for (int i = 0; i < BIST_CYCLE_LIMIT && desc_ready !== 1'b1; i++) @(negedge clk);
+    bist_ready_cycles = cycle - fall_cycle;
+    apb_wait_status(MBIST_DONE, MBIST_DONE, 20, "BIST after the resets during runs");
+    status_exactly(MAIN_ACTIVE | MBIST_DONE, "STATUS at the end of BIST");
+    apb_expect(ADDRESS_FAIL0, 32'hFFFF_FFFF, 32'd0, "MBIST_FAIL0 at the end of BIST");
+    apb_expect(ADDRESS_FAIL1, 32'hFFFF_FFFF, 32'd0, "MBIST_FAIL1 at the end of BIST");
+    $display("desc_ready low for %0d cycles in a BIST run", bist_ready_cycles);
+
+    // RESET AROUND THE START ACKNOWLEDGE
+    // Each reset is followed by a START that must be accepted, and that run is cut by another reset.
+    refusals = 0;
+    busy_refusals = 0;
+    for (int step = 0; step < OFFSET_STEPS; step++) begin
+      reset_at_start(-2.2 + real'(step) * period_ns + real'($urandom_range(999)) * period_ns / 1000.0, refused,
+                     busy_seen);
+      refusals += int'(refused);
+      busy_refusals += int'(refused && busy_seen);
+      reset_in_run("START after a reset near the START acknowledge", real'($urandom_range(9999)) / 1000.0);
+    end
+    $display("%0d of %0d STARTs cut by a reset were refused, %0d of them after MBIST_BUSY was read", refusals,
+             OFFSET_STEPS, busy_refusals);
+
+    // RESET AT THE END OF A RUN
+    // Runs without map reads read STATUS alone, which samples MBIST_DONE and MBIST_FAIL twice as often.
+    end_faults = '{"u_bank_nw.u_latent3.u_macro", "u_bank_ne.u_acc1.u_macro", "u_bank_sw.u_latent5.u_macro",
+                   "u_bank_sw.u_latent6.u_macro", "u_bank_se.u_query.u_macro", "u_stage0.u_macro"};
+    end_bits = '{3, 25, 31, 32, 49, 52};
+    done_runs = 0;
+    map_runs = 0;
+    for (int run = 0; run < END_RUNS; run++) begin
+      reset_at_end(end_faults[run % 6], map_bit(end_bits[run % 6]), END_OFFSETS[run], END_MAP_READS[run], done_seen,
+                   map_seen);
+      done_runs += int'(done_seen);
+      map_runs += int'(map_seen);
+    end
+    $display("%0d of %0d runs cut at their end showed MBIST_DONE and %0d the fail map", done_runs, END_RUNS, map_runs);
+    check(map_runs > 0, "bench: no run cut at its end showed the fail map");
+
+    foreach (flag_count[kind]) $display("%s: %0d reads", kind, flag_count[kind]);
+  endtask
+
   // Result timing with res_ready high and the banks done
   task automatic test_merge_latency();
     int finish_index;
@@ -1500,6 +1842,7 @@ module bukhara_attn_tb;
       "mbist": budget = 120000;
       "extreme": budget = 120000;
       "bist_traffic": budget = 250000;
+      "reset_handshake": budget = 200000;
       default: budget = 100000;
     endcase
     fork
@@ -1522,6 +1865,7 @@ module bukhara_attn_tb;
       "bist_traffic": test_bist_traffic();
       "merge_latency": test_merge_latency();
       "registers": test_registers();
+      "reset_handshake": test_reset_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
