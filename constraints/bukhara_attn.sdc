@@ -28,11 +28,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_case_analysis $shifting [get_ports test_mode]
 set_case_analysis $shifting [get_ports scan_en]
 
-# In mbist the BIST select from u_mbist is held at 1, so the staging macros are timed from
-# spine_bist. The timer carries no constant through a flip-flop, so the value is set on the
-# register output that drives the banks' bist_sel pins, through any buffers and inverters.
-if {$mode eq "mbist"} {
-  set value 1
+# The BIST select from u_mbist is held at 1 in mbist, so the staging macros are timed from
+# spine_bist, and at 0 in func, so they are timed from the merge. The timer carries no
+# constant through a flip-flop, so the value is set on the register output that drives the
+# banks' bist_sel pins, through any buffers and inverters.
+if {$mode in {func mbist}} {
+  set value [expr {$mode eq "mbist"}]
   set pin [get_pins u_bank_nw/bist_sel]
   while {1} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
