@@ -31,8 +31,11 @@ set_case_analysis $shifting [get_ports scan_en]
 # The BIST select from u_mbist is held at 1 in mbist, so the staging macros are timed from
 # spine_bist, and at 0 in func, so they are timed from the merge. The timer carries no
 # constant through a flip-flop, so the value is set on the register output that drives the
-# banks' bist_sel pins, through any buffers and inverters.
-if {$mode in {func mbist}} {
+# banks' bist_sel pins, through any buffers and inverters. The flow's own stages name no
+# mode and leave the select free: held at 0 it makes the BIST controller's result logic
+# constant, and the placement left a 55-fanout net of it unrepaired at 1.7 ns slew, 310 ps
+# short of setup in mbist.
+if {$mode eq "mbist" || ($mode eq "func" && [info exists ::env(SIGNOFF_MODE)])} {
   set value [expr {$mode eq "mbist"}]
   set pin [get_pins u_bank_nw/bist_sel]
   while {1} {

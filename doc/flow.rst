@@ -179,8 +179,8 @@ the period at the bank's pin from these figures (slow corner, 5% derate included
   before its first register, about 70 ps.
 - Inside the bank a port register sits within the 20 um pin band: port buffer and wire 35 ps.
 - At the top the bank pins lie within 105 um of the die's middle line (channel half width 5.4,
-  core margin 1.1 and the pins' top end at 98.3 um), and the spine is 50 um wide, so the longest
-  wire from a spine register to a bank pin is about 155 um. On M6 and M7 (about 12 ohm/um and
+  core margin 1.1 and the pins' top end at 98.3 um), and the spine is 58 um wide, so the longest
+  wire from a spine register to a bank pin is about 160 um. On M6 and M7 (about 12 ohm/um and
   0.16 fF/um) with one buffer and two repeaters that is about 105 ps.
 - The trees of the two levels are balanced at the top. We allow 100 ps of skew between the
   spine's registers and the bank's.
@@ -219,7 +219,7 @@ These budgets stand as ``[[timing.port]]`` entries in ``signoff/attn_bank.toml``
 Top floorplan
 -------------
 
-The die is two bank columns around the 50 um spine: 2 x (2.16 + 226.0) + 50 = 506.3 um wide, and
+The die is two bank columns around the 58 um spine: 2 x (2.16 + 226.0) + 58 = 514.4 um wide, and
 2 x (2.16 + 138.8) + 10.8 = 292.7 um high. The north and south banks are 10.8 um apart (40 rows),
 under the 12 um limit on plain channels. ``u_bank_nw`` is placed R0, ``u_bank_sw`` MX,
 ``u_bank_ne`` MY and ``u_bank_se`` R180, so every bank's pins face the spine and one abstract
@@ -230,6 +230,10 @@ logic belongs there. The staging macros ``u_stage0`` and ``u_stage1`` sit inside
 1.1 um to 47.9 um above and below the middle line. Each is mirrored (MY), with its pins facing a
 14.04 um channel to the east banks and its back 2.7 um from the west banks, which have no pins
 there. A staging macro beside a west bank's pins would block them on M2 to M4.
+
+With the staging macros at the middle and a 50 um spine, the spine's rows held the cells at
+77.5% and detailed placement failed (DPL-0036) in the merge. The spine is therefore 58 um wide,
+which brings them to 63% at global placement.
 
 The fill, descriptor, APB and test pins and the clock and reset pins are on the north edge, and
 the result port on the south edge, all in M5 on a 0.192 um pitch centred on the spine.

@@ -45,8 +45,10 @@ cts-attn_bank: place-attn_bank
 grt-attn_bank: cts-attn_bank
 	$(call stage,attn_bank,grt)
 
+# The ECO stage repairs what the extracted routing still misses, rerouting only changed nets.
 route-attn_bank: grt-attn_bank
 	$(call stage,attn_bank,droute)
+	$(call stage,attn_bank,eco)
 	$(call stage,attn_bank,final)
 
 gds-attn_bank: route-attn_bank
@@ -58,6 +60,13 @@ views-attn_bank: route-attn_bank
 	$(call stage,attn_bank,views) VIEW_CORNER=SS
 	$(call stage,attn_bank,views) VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_CORNER=FF
+
+# The timing views of the bank with its clock tree, on which the top's tree is balanced.
+.PHONY: cts-views-attn_bank
+cts-views-attn_bank: cts-attn_bank
+	$(call stage,attn_bank,views) VIEW_STAGE=cts VIEW_CORNER=SS
+	$(call stage,attn_bank,views) VIEW_STAGE=cts VIEW_CORNER=TT
+	$(call stage,attn_bank,views) VIEW_STAGE=cts VIEW_CORNER=FF
 
 # TOP
 # The top places the bank's abstract, written from its placed database. The abstract is a file
@@ -93,18 +102,21 @@ $(BUILD_ROOT)/attn_bank/6_final.gds:
 	$(MAKE) gds-attn_bank
 
 .PHONY: cts-bukhara_attn grt-bukhara_attn route-bukhara_attn gds-bukhara_attn
-cts-bukhara_attn: place-bukhara_attn
-	$(call stage,bukhara_attn,cts)
+# From the clock tree on, the top reads the bank's views with its clock tree, and its final
+# stage and GDS the routed bank's.
+cts-bukhara_attn: place-bukhara_attn cts-views-attn_bank
+	$(call stage,bukhara_attn,cts) BANK_VIEWS=cts
 
 grt-bukhara_attn: cts-bukhara_attn
-	$(call stage,bukhara_attn,grt)
+	$(call stage,bukhara_attn,grt) BANK_VIEWS=cts
 
-route-bukhara_attn: grt-bukhara_attn
-	$(call stage,bukhara_attn,droute)
-	$(call stage,bukhara_attn,final)
+route-bukhara_attn: grt-bukhara_attn views-attn_bank
+	$(call stage,bukhara_attn,droute) BANK_VIEWS=cts
+	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
+	$(call stage,bukhara_attn,final) BANK_VIEWS=final
 
 gds-bukhara_attn: route-bukhara_attn $(BUILD_ROOT)/attn_bank/6_final.gds
-	$(call stage,bukhara_attn,gds)
+	$(call stage,bukhara_attn,gds) BANK_VIEWS=final
 
 # CHECKS
 .PHONY: check-floorplan-attn_bank check-floorplan-bukhara_attn

@@ -52,6 +52,7 @@ export PLACE_ROUTABILITY  = 1
 export CELL_PAD           = 1
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M5
+export CLOCK_MIN_LAYER    = M4
 
 # CLOCK TREE
 export CTS_BUFFER    = BUFx12f_ASAP7_75t_L

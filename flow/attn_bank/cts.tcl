@@ -148,7 +148,7 @@ foreach {gate net upstream delays} $plans {
   for {set index 0} {$index < $delays} {incr index} {
     incr delay_count
     insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [[$clock_pin getNet] getName] -load_pins [list $gate_name/CLK] \
-      -location $location -buffer_name clock_gate_delay_$delay_count -net_name clock_gate_delay_$delay_count
+      -location $location -buffer_name clock_gate_delay_$delay_count -net_name clock_gate_delay_net_$delay_count
   }
   if {$delays > 0} { puts "$gate_name given $delays delay buffers" }
 }

@@ -17,8 +17,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # BANK VIEWS
-# BANK_VIEWS = place takes the abstract of the placed bank, final the views of the routed
-# bank. Each gives one Liberty view per corner, and HARDENED_LIBS is the slow one.
+# BANK_VIEWS = place takes the abstract of the placed bank, cts the timing views of the bank
+# with its clock tree on the placed abstract, and final the views of the routed bank. Each
+# gives one Liberty view per corner, and HARDENED_LIBS is the slow one.
 BANK_VIEWS ?= place
 BANK_DIR    = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank
 ifeq ($(BANK_VIEWS),final)
@@ -26,13 +27,18 @@ export HARDENED_LEFS    = $(BANK_DIR)/attn_bank_final.lef
 export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_final_SS.lib
 export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_final_TT.lib
 export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_final_FF.lib
+else ifeq ($(BANK_VIEWS),cts)
+export HARDENED_LEFS    = $(BANK_DIR)/attn_bank.lef
+export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_cts_SS.lib
+export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_cts_TT.lib
+export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_cts_FF.lib
 else ifeq ($(BANK_VIEWS),place)
 export HARDENED_LEFS    = $(BANK_DIR)/attn_bank.lef
 export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank.lib
 export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_place_TT.lib
 export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_place_FF.lib
 else
-$(error BANK_VIEWS must be place or final)
+$(error BANK_VIEWS must be place, cts or final)
 endif
 export HARDENED_LIBS = $(HARDENED_LIBS_SS)
 export HARDENED_GDS  = $(BANK_DIR)/6_final.gds
@@ -48,7 +54,7 @@ export SYNTH_ARGS              = -noabc
 
 # FLOORPLAN
 export CORE_MARGIN    = 2.16
-export SPINE_WIDTH    = 50
+export SPINE_WIDTH    = 58
 export BANK_CHANNEL   = 10.8
 export MACRO_CHANNEL  = 14.04
 export STAGE_OFFSET   = 1.08
@@ -75,6 +81,7 @@ export MAX_WIRE_LENGTH   = 80
 export SETUP_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export CLOCK_MIN_LAYER   = M4
 
 # CLOCK TREE
 export CTS_BUFFER          = BUFx12f_ASAP7_75t_L

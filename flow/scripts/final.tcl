@@ -2,9 +2,23 @@ set corners {slow SS fast FF}
 set clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_report.tcl
-load_stage 6_final.odb
+load_stage 5_3_eco.odb
 set reports $::env(BUILD_DIR)/reports
 set_propagated_clock [all_clocks]
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE
+save_stage 6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+set physical {}
+foreach master [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L] {
+  lappend physical $master
+}
+write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v
 
 # PARASITICS AND TIMING
 define_process_corner -ext_model_index 0 X

@@ -9,8 +9,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
+# The tree was built against M5 wire estimates, so its nets route on M4 and M5 only. On M2 and
+# M3 the global router's detours moved the clock arrivals by up to 100 ps and broke hold on the
+# scan paths between neighbouring flops.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
+set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
 pin_access
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
@@ -19,19 +22,32 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 }
 
 # REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Each repair is followed by legalization and an incremental route of the nets that moved.
 # The platform bars the delay cells (HB*xp67) with the other xp cells, but hold repair needs
 # them: with buffers alone it takes far more cells for the same delay.
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $delay_cells
-global_route -start_incremental
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $delay_cells
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack $reports/grt_slack_$round.txt
+  puts "repair round $round"
+  puts [exec cat $reports/grt_slack_$round.txt]
+}
 save_stage 5_1_grt.odb
 
 estimate_parasitics -global_routing

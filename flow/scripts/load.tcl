@@ -13,14 +13,26 @@ proc cell_libraries {process} {
   return $libraries
 }
 
+# A hardened block has one view for each process corner, named by HARDENED_LIBS_SS, _TT
+# and _FF. HARDENED_LIBS is the slow view, which placement reads.
+proc hardened_libraries {process} {
+  if {![info exists ::env(HARDENED_LIBS)]} { return {} }
+  if {![info exists ::env(HARDENED_LIBS_$process)]} {
+    error "the hardened blocks have no $process view (HARDENED_LIBS_$process)"
+  }
+  foreach lib $::env(HARDENED_LIBS_$process) {
+    if {![file readable $lib]} { error "hardened view $lib not found" }
+  }
+  return $::env(HARDENED_LIBS_$process)
+}
+
 # Placement is judged at the slow corner alone. Stages that repair hold set ::corners
 # (corner name and process) before sourcing this file, and the fakerams' one typical view
 # serves every corner.
 if {[info exists ::corners]} {
-  if {[info exists ::env(HARDENED_LIBS)]} { error "the hardened blocks have no view for each corner" }
   define_corners {*}[dict keys $::corners]
   dict for {corner process} $::corners {
-    foreach lib [concat [cell_libraries $process] $::env(ADDITIONAL_LIBS)] {
+    foreach lib [concat [cell_libraries $process] $::env(ADDITIONAL_LIBS) [hardened_libraries $process]] {
       read_liberty -corner $corner $lib
     }
   }

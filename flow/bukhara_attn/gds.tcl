@@ -1,0 +1,36 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+read_db $build/6_final.odb
+write_def $build/6_final.def
+
+# KLAYOUT TECHNOLOGY
+# The .lyt names its LEF files relative to the DEF's folder. A LEF that is not found costs
+# the GDS its vias with only a warning, so the .lyt is written beside the DEF. The bank's LEF
+# is among them, so that the DEF's bank instances find their cell.
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs {*}$::env(ADDITIONAL_LEFS) {*}$::env(HARDENED_LEFS)
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+  --output $build/klayout.lyt --reference-dir $build --lef-files {*}$lefs
+
+# STREAM OUT
+# The bank's own GDS is merged in after the cells, and fills the bank instances. The kit has
+# no layout for the fakerams, so the staging macros stay empty cells that sign-off reads as
+# black boxes.
+foreach gds $::env(HARDENED_GDS) {
+  if {![file readable $gds]} { error "bank layout $gds not found" }
+}
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+set cell_gds {}
+foreach vt {L R SL} {
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+lappend cell_gds {*}$::env(HARDENED_GDS)
+exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$build/6_final.def -rd in_files=[join $cell_gds] \
+  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# PICTURE
+exec klayout -zz -rd gds=$build/6_final.gds -rd layers=$platform/KLayout/asap7.lyp \
+  -rd png=$build/$::env(DESIGN_NAME)_route.png -r $::env(PROJECT_ROOT)/flow/scripts/picture.py >@ stdout 2>@ stderr
