@@ -69,3 +69,12 @@ macro-paths-bukhara_attn:
 # TOTAL IR DROP
 ir-total:
 	python3 scripts/ir_total.py --bank $(SIGNOFF_OUT)/attn_bank/report.json --top $(SIGNOFF_OUT)/bukhara_attn/report.json
+
+# BUMP FEED POINTS
+# The top's IR analysis is fed at its bumps. The committed signoff/bukhara_attn.bumps.toml is
+# written by this target from the top's power grid, and must be written again when the grid
+# or the die changes.
+.PHONY: bumps
+bumps:
+	DATABASE=$(BUILD_ROOT)/bukhara_attn/2_4_pdn.odb OUTPUT=signoff/bukhara_attn.bumps.toml BUMP_PITCH=50 \
+	  openroad -no_splash -threads 1 -exit scripts/bump_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/bukhara_attn.limits.toml"
+include = ["signoff/bukhara_attn.limits.toml", "signoff/bukhara_attn.bumps.toml"]
 design = "design.json"
 
 [vars]
