@@ -29,6 +29,10 @@ foreach corner [dict keys $corners] {
 }
 report_corner_slack $reports/eco_before.txt
 puts [exec cat $reports/eco_before.txt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_before_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/eco_before_hold_paths.txt
 
 # NET SNAPSHOT
 # A net is rerouted only if one of its pins changed or moved, so the rest of the routing stays.

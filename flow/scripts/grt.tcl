@@ -2,11 +2,37 @@ set corners {slow SS fast FF}
 set clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_report.tcl
+
+# Each case analysis of the constraints is noted, so that it can be lifted for the repair of
+# the test nets below.
+rename set_case_analysis sdc_set_case_analysis
+proc set_case_analysis {value objects} {
+  lappend ::held_by_case [list $value $objects]
+  sdc_set_case_analysis $value $objects
+}
+set held_by_case {}
 load_stage 4_cts.odb
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+
+# TEST NETS
+# scan_en, test_mode and the BIST select are held in every mode, so the timer finds them
+# constant and the resizer leaves them alone: scan_en reached all 4,826 scan flops of the bank
+# from one buffer, at 45 ns slew against the library's 320 ps. With the case analysis lifted,
+# the resizer builds their buffer trees; the constants then hold again.
+foreach held $held_by_case {
+  unset_case_analysis [lindex $held 1]
+}
+estimate_parasitics -placement
+repair_design
+foreach held $held_by_case {
+  sdc_set_case_analysis {*}$held
+}
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+check_placement -verbose
 
 # GLOBAL ROUTE
 # The tree was built against M5 wire estimates, so its nets route on M4 and M5 only. On M2 and
@@ -53,6 +79,10 @@ save_stage 5_1_grt.odb
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_slack.txt
 puts [exec cat $reports/grt_slack.txt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/grt_hold_paths.txt
 
 # Detailed routing takes most of the run, so it starts only when global-route timing is
 # within reach of sign-off.
