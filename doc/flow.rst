@@ -39,29 +39,43 @@ Stages
    * - bank abstract for the top's floorplan
      - ``flow/attn_bank/abstract.tcl``
      - ``attn_bank.lef``, ``attn_bank.lib``
-   * - bank clock tree and repair
-     - ``flow/attn_bank/cts.tcl``
+   * - clock tree and repair
+     - ``flow/<level>/cts.tcl``
      - ``4_1_tree.odb``, ``4_cts.odb``
-   * - global route and repair
+   * - bank timing views with the clock tree, for the top's tree
+     - ``flow/attn_bank/views.tcl`` with ``VIEW_STAGE=cts``
+     - ``attn_bank_cts_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - test-net buffer trees, global route and repair
      - ``flow/scripts/grt.tcl``
      - ``5_1_grt.odb``
-   * - detailed route, fill and netlist
+   * - detailed route
      - ``flow/scripts/droute.tcl``
-     - ``5_2_route.odb``, ``6_final.odb``, ``6_final.v``
-   * - parasitics and final timing
-     - ``flow/scripts/final.tcl``
-     - ``6_final.spef``
+     - ``5_2_route.odb``
+   * - routed repair (ECO)
+     - ``flow/scripts/eco.tcl``
+     - ``5_2_route.spef``, ``5_3_eco.odb``
+   * - fill, netlist, parasitics and final timing
+     - ``flow/scripts/final.tcl`` (the top's own ``flow/bukhara_attn/final.tcl``)
+     - ``6_final.odb``, ``6_final.v``, ``6_final.spef``
    * - GDS and layout picture
-     - ``flow/scripts/gds.tcl``, ``flow/scripts/picture.py``
-     - ``6_final.def``, ``6_final.gds``, ``attn_bank_route.png``
+     - ``flow/scripts/gds.tcl`` (the top's own ``flow/bukhara_attn/gds.tcl``), ``flow/scripts/picture.py``
+     - ``6_final.def``, ``6_final.gds``, ``<level>_route.png``
    * - bank views from the routed database
      - ``flow/attn_bank/views.tcl``
      - ``attn_bank_final.lef``, ``attn_bank_final_SS.lib``, ``_TT.lib``, ``_FF.lib``
 
-The make targets are ``synth-<level>``, ``floorplan-<level>`` and ``place-<level>``, with
-``synth``, ``floorplan`` and ``place`` for both levels. The bank continues with
-``cts-attn_bank``, ``grt-attn_bank``, ``route-attn_bank``, ``gds-attn_bank`` and
-``views-attn_bank``.
+The make targets are ``synth-<level>``, ``floorplan-<level>``, ``place-<level>``,
+``cts-<level>``, ``grt-<level>``, ``route-<level>`` (detailed route, ECO and final) and
+``gds-<level>``, with ``synth``, ``floorplan`` and ``place`` for both levels, and
+``views-attn_bank`` and ``cts-views-attn_bank`` for the bank's views. ``make signoff``
+builds both levels to GDS, runs ``signoff run`` on each and then the project's own checks.
+
+The top reads the bank in three forms. Its floorplan and placement read the abstract of the
+placed bank (``BANK_VIEWS=place``). Its clock tree, global and detailed route read the timing
+views of the bank with its clock tree (``BANK_VIEWS=cts``), whose insertion delay comes from
+placement estimates with the tree's wires on M5, so the top's tree can be built while the bank
+is routed. Its ECO, final stage and GDS read the routed bank's views, abstract and layout
+(``BANK_VIEWS=final``). The footprint and pins are the same in all three.
 ``NUM_CORES`` (default 4) sets the threads of each run. ``check-floorplan-<level>`` runs
 ``scripts/check_floorplan.tcl`` on the placed database.
 
@@ -285,18 +299,47 @@ builds the bank's tree in these steps:
   ``HOLD_MARGIN`` 6 ps). Hold repair may use the platform's delay cells (``HB*xp67``), which the
   flow's list of barred cells otherwise excludes.
 
+The top's ``cts.tcl`` builds the spine's register tree with the banks' and staging macros' clock
+pins off the net, then:
+
+- A trunk of ``BUFx12f`` buffers, one every ``CLOCK_TRUNK_SPACING``, runs from the clock port
+  down the spine to the middle of the four bank clock pins, with a buffer beside each pin. The
+  banks are mirrored, so the four pins lie symmetric about that point.
+- The bank's registers see the clock at the pin's arrival plus the insertion delay that the
+  bank's view gives (the mean of its min and max clock tree paths). The stage adds delay buffers
+  ahead of a bank that is early against the others, then ahead of the trunk, or ahead of the
+  spine's tree when the banks are late, until the banks' registers are within half a buffer
+  step of the spine's mean.
+- Each staging macro gets a buffer of its own fed from the tree two levels above its nearest
+  registers, moved up or given delay buffers until it leads them by about 50 ps.
+- Setup and hold are repaired at SS and FF, as in the bank.
+
 Routing
 -------
 
+``scan_en``, ``test_mode`` and the BIST select are held by case analysis in every mode, so the
+timer finds them constant and the resizer would leave them alone: in the bank ``scan_en``
+reached all 4,826 scan flops from one buffer at 45 ns slew. ``grt.tcl`` therefore notes each case
+analysis as the constraints are read, lifts them, repairs design rules at placement estimates,
+which builds the buffer trees of those nets, and sets the constants again before routing.
+
 ``grt.tcl`` routes the bank globally on M2 to M5 with the platform's capacity reduction of 25% on
-every layer. Global routing must finish without overflow, and the stage stops otherwise, after
-saving ``5_1_grt_failed.odb`` and the congestion report. Setup and hold are repaired again on
-the global routes at both corners. The stage fails unless the worst setup slack at SS
+every layer, and the clock nets on M4 and M5 only (``CLOCK_MIN_LAYER``): the tree was built
+against M5 estimates, and on M2 and M3 the router's detours moved the clock arrivals by up to
+100 ps. The top routes on M2 to M7, its clock on M4 to M7. Global routing must finish without overflow, and the stage stops otherwise, after
+saving ``5_1_grt_failed.odb`` and the congestion report. Design rules are repaired on the global routes, then setup and hold twice at both corners,
+each round followed by legalization and an incremental route of the nets that moved. The stage fails unless the worst setup slack at SS
 and the worst hold slack at FF are both within 50 ps of zero (``ROUTE_SLACK_LIMIT``), because
 detailed routing (``droute.tcl``) takes most of the flow's time.
 
+After detailed routing, ``eco.tcl`` extracts the routed database, repairs setup and then hold
+at both corners on the extracted parasitics, and legalizes with every routed cell locked, so
+only new and resized cells move. It then destroys the wires of the nets whose pins changed and
+reroutes only those, globally and in detail. Nets named like an instance are renamed first,
+since the SPEF reader takes such a net's nodes for the instance's pins and drops its parasitics.
+
 The kit's technology LEF has no antenna rules and the library has no diode, so there is nothing
-to repair. ``check_antennas`` still runs after detailed routing. The rows are filled with
+to repair. ``check_antennas`` still runs after detailed routing. In ``final.tcl`` the rows are filled with
 ``FILLER`` and ``FILLERxp5`` cells only, since decap cells placed after routing can break
 spacing to the wires. ``final.tcl`` extracts the SPEF with OpenRCX and the platform's rules and
 reports timing at both corners.
