@@ -326,10 +326,15 @@ which builds the buffer trees of those nets, and sets the constants again before
 ``grt.tcl`` routes the bank globally on M2 to M5 with the platform's capacity reduction of 25% on
 every layer, and the clock nets on M4 and M5 only (``CLOCK_MIN_LAYER``): the tree was built
 against M5 estimates, and on M2 and M3 the router's detours moved the clock arrivals by up to
-100 ps. The top routes on M2 to M7, its clock on M4 to M7. Global routing must finish without overflow, and the stage stops otherwise, after
+100 ps. The top routes on M2 to M7, its clock on M4 to M7. At the top the merge's north-south wires
+pass the staging macros in the 14 um channel beside their pins and on M5 to M7 above them, and
+with a quarter of every layer kept free the global router left about 1,000 edges of overflow
+there and stopped converging. The top therefore keeps a tenth of M5 to M7 free
+(``UPPER_LAYER_ADJUSTMENT``), which left 55 edges after two extra iterations in a trial on the
+same placement. A 64 um spine with a 20 um channel, tried on the same netlist, still left 796. Global routing must finish without overflow, and the stage stops otherwise, after
 saving ``5_1_grt_failed.odb`` and the congestion report. Design rules are repaired on the global routes, then setup and hold twice at both corners,
 each round followed by legalization and an incremental route of the nets that moved. The stage fails unless the worst setup slack at SS
-and the worst hold slack at FF are both within 50 ps of zero (``ROUTE_SLACK_LIMIT``), because
+and the worst hold slack at FF are both within 60 ps of zero, about 5% of the period (``ROUTE_SLACK_LIMIT``), because
 detailed routing (``droute.tcl``) takes most of the flow's time.
 
 After detailed routing, ``eco.tcl`` extracts the routed database, repairs setup and then hold

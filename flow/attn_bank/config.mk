@@ -61,5 +61,7 @@ export HOLD_MARGIN   = 6
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
-export ROUTE_SLACK_LIMIT  = 50
+# Detailed routing starts only with setup and hold within this many ps of zero at global-route
+# estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
+export ROUTE_SLACK_LIMIT  = 60
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

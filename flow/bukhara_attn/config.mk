@@ -90,5 +90,12 @@ export HOLD_MARGIN         = 6
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
-export ROUTE_SLACK_LIMIT  = 50
+# The merge's north-south wires pass the staging macros in the 14 um channel beside their pins
+# and on M5 to M7 above them. With a quarter of every layer kept free, global routing did not
+# converge there (about 1,000 edges of overflow after two extra iterations, none removed in 23
+# more); with a tenth of M5 to M7 kept free it had 55 after two.
+export UPPER_LAYER_ADJUSTMENT = M5-M7 0.10
+# Detailed routing starts only with setup and hold within this many ps of zero at global-route
+# estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
+export ROUTE_SLACK_LIMIT  = 60
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

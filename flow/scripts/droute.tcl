@@ -5,7 +5,7 @@ load_stage 5_1_grt.odb
 set reports $::env(BUILD_DIR)/reports
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+set_routing_adjustments
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and the library no diode, so there is nothing

@@ -9,7 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+set_routing_adjustments
 
 # NET NAMES
 # A net named like an instance makes the SPEF reader take the net's nodes for that

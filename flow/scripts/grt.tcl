@@ -40,7 +40,7 @@ check_placement -verbose
 # scan paths between neighbouring flops.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+set_routing_adjustments
 pin_access
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   save_stage 5_1_grt_failed.odb

@@ -83,3 +83,15 @@ proc save_stage {database} {
   write_db $::build/$database
   puts "saved $database"
 }
+
+# ROUTING CAPACITY
+# The global router keeps ROUTING_ADJUSTMENT of every layer's tracks free for detailed
+# routing. UPPER_LAYER_ADJUSTMENT, a layer range and a value, sets another share for the
+# upper layers.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  if {[info exists ::env(UPPER_LAYER_ADJUSTMENT)] && $::env(UPPER_LAYER_ADJUSTMENT) ne ""} {
+    lassign $::env(UPPER_LAYER_ADJUSTMENT) layers value
+    set_global_routing_layer_adjustment $layers $value
+  }
+}
