@@ -89,6 +89,9 @@ signoff-bukhara_attn:
 
 # The project's own checks of the routed levels, on the files of the sign-off runs.
 own-checks: STAGE_DB = 6_final.odb
+own-checks: SHIFT_BANK_DB = $(BUILD_ROOT)/attn_bank/6_final.odb
+own-checks: SHIFT_TOP_DB = $(BUILD_ROOT)/bukhara_attn/6_final.odb
+own-checks: RESET_NETLISTS = $(BUILD_ROOT)/bukhara_attn/6_final.v $(BUILD_ROOT)/attn_bank/6_final.v
 own-checks: check-floorplan-attn_bank check-floorplan-bukhara_attn check-slvt-attn_bank check-slvt-bukhara_attn \
   reset-x merge-latency scan-shift flat-timing macro-paths ir-total
 
