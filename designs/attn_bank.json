@@ -65,7 +65,8 @@
       "+test=back_to_back +seed=8",
       "+test=bist_traffic +seed=9",
       "+test=merge_latency +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=reset_handshake +seed=12"
     ],
     "instance": "dut.u_bank_nw"
   },

@@ -337,21 +337,30 @@ each round followed by legalization and an incremental route of the nets that mo
 and the worst hold slack at FF are both within 60 ps of zero, about 5% of the period (``ROUTE_SLACK_LIMIT``), because
 detailed routing (``droute.tcl``) takes most of the flow's time.
 
-After detailed routing, ``eco.tcl`` extracts the routed database, repairs setup and then hold
-at both corners on the extracted parasitics, and legalizes with every routed cell locked, so
-only new and resized cells move. It then destroys the wires of the nets whose pins changed and
-reroutes only those, globally and in detail. Nets named like an instance are renamed first,
-since the SPEF reader takes such a net's nodes for the instance's pins and drops its parasitics.
+After detailed routing, ``eco.tcl`` renames the nets named like an instance, since the SPEF
+reader takes such a net's nodes for the instance's pins and drops its parasitics, and extracts
+the routed database in an OpenROAD session of its own (``extract.tcl``): ``extract_parasitics``
+drops the detailed router's patches from the database in memory, and a database saved after it
+gave a GDS without three M2 patches of the bank. The stage reports setup and hold at both
+corners on the extracted parasitics. With ``ECO_REPAIR = 1`` it then repairs setup and hold,
+legalizes with every routed cell locked, destroys the wires of the nets whose pins changed and
+reroutes only those. That repair does not run yet: with the incremental router started, the
+resizer stops on a routed net (RSZ-0074, a route that reaches one of the net's two pins), and
+without it the resizer crashes in ``makeBufferedNetGroute``. ``ECO_REPAIR`` is therefore 0, and
+the stage keeps the routed database.
 
 The kit's technology LEF has no antenna rules and the library has no diode, so there is nothing
 to repair. ``check_antennas`` still runs after detailed routing. In ``final.tcl`` the rows are filled with
-``FILLER`` and ``FILLERxp5`` cells only, since decap cells placed after routing can break
+``FILLER`` and ``FILLERxp5`` cells of all three threshold voltages (the filler placer keeps each
+implant, and stopped with DPL-0050 on LVT fillers alone), and only those, since decap cells placed after routing can break
 spacing to the wires. ``final.tcl`` extracts the SPEF with OpenRCX and the platform's rules and
 reports timing at both corners.
 
 ``gds.tcl`` writes the DEF and streams it with KLayout and the platform's layer table. The
 ``.lyt`` names its LEF files relative to the DEF, and a LEF that is not found only costs the GDS
-its vias with a warning, so the ``.lyt`` is written beside the DEF. The kit has no layout for the
+its vias with a warning, so the ``.lyt`` is written beside the DEF, in a folder of its own
+(``stream/``): KLayout also reads every LEF beside the DEF, and the bank's folder holds two
+abstracts of the bank. The top's GDS takes in the bank's, so it is written after the bank's. The kit has no layout for the
 fakerams, which stay empty cells in the GDS.
 
 Bank views

@@ -1,6 +1,10 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 read_db $build/6_final.odb
-write_def $build/6_final.def
+# The DEF and the .lyt go to a folder of their own: KLayout's DEF reader also reads every LEF
+# beside the DEF, and the bank's folder holds two abstracts of the same cell.
+set stream $build/stream
+file mkdir $stream
+write_def $stream/6_final.def
 
 # KLAYOUT TECHNOLOGY
 # The .lyt names its LEF files relative to the DEF's folder. A LEF that is not found costs
@@ -12,7 +16,7 @@ foreach vt {L R SL} {
 }
 lappend lefs {*}$::env(ADDITIONAL_LEFS) {*}$::env(HARDENED_LEFS)
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
-  --output $build/klayout.lyt --reference-dir $build --lef-files {*}$lefs
+  --output $stream/klayout.lyt --reference-dir $stream --lef-files {*}$lefs
 
 # STREAM OUT
 # The bank's own GDS is merged in after the cells, and fills the bank instances. The kit has
@@ -27,8 +31,8 @@ foreach vt {L R SL} {
   lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 lappend cell_gds {*}$::env(HARDENED_GDS)
-exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$build/6_final.def -rd in_files=[join $cell_gds] \
-  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
+exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$stream/6_final.def -rd in_files=[join $cell_gds] \
+  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$stream/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # PICTURE

@@ -21,18 +21,32 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS OF THE ROUTED DATABASE
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/5_2_route.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+# The resizer estimates the nets that it changes from placement; the rest keep the extracted
+# parasitics. Left to estimate from the global routes, it stopped on a routed net whose guides
+# no longer reach all its pins (RSZ-0074).
+# The extraction runs in a session of its own, which keeps the router's patches here.
+save_stage 5_2_named.odb
+exec env EXTRACT_DB=5_2_named.odb EXTRACT_SPEF=5_2_route.spef openroad -no_splash -threads 1 -exit \
+  $::env(PROJECT_ROOT)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+proc read_routed_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+  }
 }
+read_routed_parasitics
 report_corner_slack $reports/eco_before.txt
 puts [exec cat $reports/eco_before.txt]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/eco_before_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $reports/eco_before_hold_paths.txt
+
+# ECO_REPAIR = 0 keeps the routed database as it is, with the nets renamed.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  save_stage 5_3_eco.odb
+  exit
+}
 
 # NET SNAPSHOT
 # A net is rerouted only if one of its pins changed or moved, so the rest of the routing stays.
@@ -58,6 +72,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Only new and resized cells may move in legalization, so the routed neighbours keep their wires.
 global_route -start_incremental
+read_routed_parasitics
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 4
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
