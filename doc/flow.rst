@@ -388,9 +388,11 @@ a mesh of 1.6 um straps with a VDD and a VSS strap every 25 um, so each rail has
 The mesh is fed at bumps, not at every strap. VDD and VSS bumps each lie on a 50 um grid, the VSS
 grid offset by 25 um in both directions, and each bump is a 16 um pad over its rail's M9 strap.
 The sign-off drop analysis takes as sources the points on that strap under each pad: ``make bumps``
-runs ``scripts/bump_sources.tcl`` on the top's power grid and writes them, 60 VDD and 50 VSS
-bumps on the 514.4 x 292.7 um die, into ``signoff/bukhara_attn.bumps.toml``, which the top's
-sign-off configuration includes. The script fails when a rail has no M9 strap under a bump column.
+runs ``scripts/bump_sources.tcl`` on the top's power grid and writes them, a point every 2 um
+along the strap's centre line under each pad, for 60 VDD and 50 VSS bumps on the 514.4 x 292.7 um
+die (540 and 450 points), into ``signoff/bukhara_attn.bumps.toml``, which the top's sign-off
+configuration includes. The script fails when a rail has no M9 strap under a bump column. Run 14
+fed each bump at one point only and read 3.94% (VDD) and 3.60% (VSS) of drop at the top.
 
 Scan
 ----

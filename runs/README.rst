@@ -106,3 +106,53 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - not run
      - 31,376 and 148,770 die
      - 33,239 and 43,830
+   * - 10
+     - bank, east-facing floorplan
+     - global routing
+     - -8.5 (placement), -25.0 (global route)
+     - -233.2 (global route)
+     - +6.0 (FF, global route)
+     - 0
+     - not run
+     - 31,370 die
+     - 40,179 with 1,911 hold buffers
+   * - 11
+     - top, 58 um spine
+     - placement and clock tree
+     - +4.5 (all modes, placement), +13.0 (tree)
+     - 0
+     - +4.0 (FF, tree)
+     - not run
+     - not run
+     - 150,562 die
+     - 48,056 with 664 hold buffers
+   * - 12
+     - top
+     - global routing
+     - +10.0
+     - 0
+     - +6.0 (FF)
+     - 0 with 10% of M5 to M7 kept free; 970 with 25%
+     - not run
+     - 150,562 die
+     - 
+   * - 13
+     - both
+     - detailed routing, fill, GDS
+     - bank -37.9, top -108.4 (extracted)
+     - bank -231.0, top -720.5
+     - bank -6.9, top +0.9 (FF)
+     - 0
+     - bank 2, top 0 (router)
+     - 31,370 and 150,562 die
+     - 37,091 and 44,624
+   * - 14
+     - both
+     - sign-off
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -76,5 +76,5 @@ ir-total:
 # or the die changes.
 .PHONY: bumps
 bumps:
-	DATABASE=$(BUILD_ROOT)/bukhara_attn/2_4_pdn.odb OUTPUT=signoff/bukhara_attn.bumps.toml BUMP_PITCH=50 \
+	DATABASE=$(BUILD_ROOT)/bukhara_attn/2_4_pdn.odb OUTPUT=signoff/bukhara_attn.bumps.toml BUMP_PITCH=50 PAD=16 \
 	  openroad -no_splash -threads 1 -exit scripts/bump_sources.tcl

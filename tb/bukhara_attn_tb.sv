@@ -352,7 +352,8 @@ module bukhara_attn_tb;
         fail("res_data or res_last changed while the beat waited for res_ready");
     end
 
-    if (res_valid && res_ready) begin
+    // Before the power-on reset has ended, a netlist's flops may hold anything, and no beat is taken.
+    if (res_valid && res_ready && main_started) begin
       results_taken++;
       last_progress = cycle;
       result_cycles.push_back(cycle);
