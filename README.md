@@ -2,30 +2,37 @@
 
 Bukhara-ATTN is a latent-compressed decode attention engine for an inference accelerator. It computes absorbed-form attention for two query heads over a sequence of latent tokens (512 FP8 E4M3 values and a 64-value BF16 rotary key per token), split over four identical bank partitions (`attn_bank`) that keep partial softmax state. A central spine (`bukhara_attn`) feeds the banks, merges their results with an exponent-shift rescale and sends each head's unnormalized vector and softmax sum to the up-projection array. The block is implemented in ASAP7 at 900 MHz (1.111 ns), for sign-off at SS, 0.63 V, 100 C with 5% OCV, with 54 SRAM macros, memory BIST over APB and scan in both levels.
 
-![Placed bank partition](runs/pictures/attn_bank_place.png)
+![Routed top level](runs/pictures/bukhara_attn_route.png)
 
-The picture shows the placed bank at LANES = 4 (run 09): the 13 macros drawn from their LEF sizes, tile buffer 0 along the north edge, buffer 1 along the south edge, the query and accumulator macros at the outer end and the pins on the spine-facing (east) edge.
+The picture shows the routed top level (run 13): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** The design is built through placement at both levels. The bank's clock tree stage runs, but its global route still overflows on the committed floorplan, so no routed database, GDS or full `signoff run` exists yet. The placement figures below come from commit `cf16d55` (run 09), whose flow and RTL are unchanged since; the others name their run.
+**Status: not signed off.** Both levels are routed to GDS (run 13) and the bank has a full `signoff run` in every mode and corner (run 14). The bank misses setup by 37.9 ps and hold by 6.9 ps and has slew violations after routing, and the top misses setup by 111.4 ps on its scan-in paths and hold in shift at its APB inputs, because the ECO stage's repair does not run yet. Both levels miss the static IR drop limit, and the top has one supply short into a bank. The top's `signoff run` and the flat timing had not ended when this was committed, and `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`; each names its run.
+
+**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS (bank) | 1.111 ns | worst slack -14.1 ps after placement (TNS -50.2 ps), ideal clocks | 09 |
-| Main clock, setup at SS (top) | 1.111 ns | worst slack +9.0 ps after placement (func and mbist), ideal clocks | 09 |
-| Hold at FF | 8 ps uncertainty | not run (needs the clock tree) | |
+| Main clock, setup at SS (bank) | 1.111 ns | worst slack -37.9 ps, TNS -231.0 ps, 13 endpoints in the lane multiplier | 14 |
+| Main clock, setup at SS (top) | 1.111 ns | worst slack -111.4 ps in func and mbist (14 endpoints), from scan_in ports to the south banks; -108.4 ps in the flow's own report | 14, 13 |
+| Hold | 8 ps uncertainty | bank -6.9 ps at FF (8 endpoints); top -0.016 ps at FF in func and -217.8 ps at SS in shift (APB inputs) | 14 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir, routing (2 router markers), gatesim and record fail | 14 |
+| Sign-off, top | SIGNOFF PASS | not finished when committed; failed so far: slack, electrical, ir, lvs (one VSS short into a bank), macros, structure, crossings, gatesim | 14 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
 | BIST run length | under 40,000 cycles | 5,185 | bench mbist |
-| Merge latency | at most 10 cycles | 9 cycles for every row | 05 (merge latency check) |
-| Bank utilization | 54% of die area | 52.0% after placement (212 x 148 um) | 09 |
-| Channels between banks | at most 12 um | 10.82 um | 09 |
-| SLVT share | at most 35% | bank 29.2%, top 26.1% after placement | 09 |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452, every chain shifted intact | 06, 08, 09 |
-| Static IR drop | 2% per rail (0.5% bank, 1.5% top) | not run | |
-| Macro path setup slack | 60 ps with BIST and scan | not run (needs the clock tree) | |
-| Cells | about 26,000 per bank, 16,000 spine | bank 34,142 and spine 42,214 after synthesis, about 179,000 in all | 01, 06 |
-| Testbench, coverage, mutants | pass | 11 runs pass; lines 99.1%, branches 98.0%; mutants 30 of 30 and 19 of 20, one survivor | 05 |
+| Merge latency | at most 10 cycles | 9 cycles for every row | 14 (own check) |
+| Bank utilization | 54% of die area | 51.7% after placement, 55% of the core after routing (226.0 x 138.8 um) | 10, 13 |
+| Channels between banks | at most 12 um | 10.8 um | 11 |
+| SLVT share | at most 35% | bank 28.7%, top 27.4% on the final databases | 13 |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452 | 10, 09 |
+| Port register skew | as the port budgets allow | bank 15.8 ps, top 4.4 ps at SS | 13 |
+| Macro clock lead | about 50 ps ahead of the registers | bank macros 6.1 to 50.5 ps ahead, staging macros 45.3 and 59.6 ps ahead at SS | 13, 11 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS; top 3.94% VDD, 3.60% VSS with one feed point per bump (each pad now feeds its strap at 9 points, not yet rerun) | 14 |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 401.0 ps over 13 macros, top worst 525.7 ps over the 2 staging macros (SS, sign-off SPEF) | 14 (own check) |
+| Flat timing | reported in every mode at SS and FF | func at SS: setup -146.2 ps (56 endpoints, scan_in into the south banks), hold +1.7 ps; the other sessions had not ended | 14 (own check) |
+| Cells | about 26,000 per bank, 16,000 spine | bank 37,091 and spine 44,624 after routing, about 193,000 in all | 13 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; lines 98.9%, branches 97.8%; mutants 30 of 30 and 19 of 20, one survivor | 3094a6a |
 
 ## What is closed and what is open
 
@@ -33,19 +40,21 @@ Closed:
 
 - Specification, interface and design review (doc/).
 - Bit-exact reference model with its real-valued check (`make model-check`).
-- RTL of both levels at full size, with LANES = 4 chosen from the first synthesis (run 01).
-- Self-checking testbench, 11 runs, passing under `signoff`, with coverage and mutants.
-- Constraints for the func, shift and mbist modes, and the flow through placement on the designed floorplan at both levels (bank -14.1 ps, top +9.0 ps, within 5% of the period).
-- The project's own checks: floorplan, SLVT share, merge latency, four-state reset and scan shift, each seen to fail on a bad input (runs 04, 05, 08).
+- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`.
+- Self-checking testbench, 12 runs, passing under `signoff`, with coverage above 90% and mutants.
+- Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner.
+- Global routing without overflow at both levels, detailed routing with 2 router violations left in the bank and none at the top, no antenna violation.
+- The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop and the bump feed points, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
 
 Open (each listed in signoff/pending with its figure):
 
-- Bank routing: global routing on M2 to M5 overflows with the committed floorplan (run 07). A floorplan with the accumulators turned east and the bank pins moved toward the center band routed globally without overflow but is not in the flow yet, since it changes the plan's floorplan and the bank port budgets.
-- Clock trees (the bank's macros came out -46 to +18 ps against the registers, not 50 ps ahead), hold repair after routing, GDS, the routed bank abstract and views.
-- Full `signoff run` at both levels, flat timing, static IR drop and the macro-path margin.
-- The scan shift and four-state reset simulations on the routed netlists (both pass on the placed and synthesized ones).
+- The ECO stage's repair: OpenROAD's resizer stops on the routed database (run 13), so the setup and hold misses above are not repaired.
+- The top's tree was balanced on the bank's views with its clock tree; against the routed bank's views the banks' registers are 10.7 to 17.7 ps (SS) and 26.9 to 33.2 ps (FF) late.
+- The top's full `signoff run` and flat timing had not ended when this was committed; the total IR drop of both levels (4.76% of VDD in run 14 against 2%) has not been run through `make ir-total`.
+- `make signoff` from a clean checkout: each stage of run 13 was run by hand on one build folder.
+- The bank's macros lead their registers by 6.1 to 50.5 ps, not about 50 ps.
 - One mutant survivor that the ports cannot show (run 05).
-- Cell counts above the plan's estimates: bank 34,142 against 26,000 and spine 42,214 against 16,000, of which the eight merge lanes are about 31,000.
+- Cell counts above the plan's estimates: bank 37,091 against 26,000 and spine 44,624 against 16,000, of which the eight merge lanes are about 31,000.
 
 ## Tools
 
@@ -61,11 +70,18 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make model-check` | the reference model's own check |
 | `make synth-attn_bank place-attn_bank` | the bank through placement in build/attn_bank |
 | `make synth-bukhara_attn place-bukhara_attn` | the top through placement in build/bukhara_attn (needs the bank abstract) |
+| `make cts-<level> grt-<level> route-<level> gds-<level>` | clock tree, global route, detailed route with ECO and final stage, and GDS of a level |
+| `make views-attn_bank` | the routed bank's LEF and its Liberty view at SS, TT and FF, each in a session of its own |
+| `make signoff` | both levels from synthesis to GDS, `signoff run` on each, then the own checks; build/signoff/summary holds every verdict |
+| `make signoff-attn_bank signoff-bukhara_attn` | `signoff run` on one level (the top's with the routed bank's views, abstract and GDS) |
+| `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and SPEF |
+| `make macro-paths ir-total` | setup slack into and out of every macro against 60 ps, and both levels' IR drop added against 2% |
+| `make bumps` | writes the top's bump feed points for the IR analysis (signoff/bukhara_attn.bumps.toml) |
 | `make check-floorplan-attn_bank` | utilization, channels, pin sides, macro orientation, layers and chains |
-| `make check-slvt-attn_bank` | SLVT share of the placed cells |
+| `make check-slvt-<level>` | SLVT share of the placed cells (`STAGE_DB=6_final.odb` for the routed ones) |
 | `make merge-latency` | merge latency from the accumulator read to the result port |
 | `make reset-x` | four-state reset simulation in Icarus |
-| `make scan-shift` | scan shift simulation through every chain of the placed netlists |
+| `make scan-shift` | scan shift simulation through every chain of the placed netlists (the routed ones under `make signoff`) |
 | `make early-attn_bank early-bukhara_attn` | the early sign-off checks of the constraints and taps |
 
 `build/` is where every result goes; it may be a link to a cache folder.
@@ -82,6 +98,6 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | constraints/ | SDC of both levels, one file per level covering the three modes |
 | flow/ | ORFS configuration and the project's Tcl stages |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| scripts/ | floorplan and SLVT checks |
+| scripts/ | floorplan, SLVT, flat timing, macro-path and IR checks, and the bump feed points |
 | doc/ | specification, interface, design review and flow notes |
 | runs/ | the run table, run records and pictures |
