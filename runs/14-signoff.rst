@@ -51,7 +51,7 @@ again from a database saved before extraction, and lvs passed.
 Top (bukhara_attn)
 ------------------
 
-Passed so far: lock, placement, size, design, grid, equiv, bench, parasitics, corners,
+Passed: lock, placement, size, design, grid, equiv, bench, parasitics, corners,
 coverage, power, routing (no router marker, no open or short on a signal net), rtl. Not
 applicable: antenna, rebuilt, frozen.
 
@@ -89,8 +89,8 @@ applicable: antenna, rebuilt, frozen.
        clear in STATUS where the bench expected a fail map (``00000009`` against
        ``08000000000000`` in the mbist run). The second is not understood yet.
 
-The run had not ended when this record was written: drc, clocks, sdc, constrained,
-exceptions, mutants and levels were still to come.
+Also passed: exceptions, constrained, clocks, sdc, mutants. The run had not ended when this
+record was written: drc, levels and record were still to come.
 
 Own checks
 ----------
@@ -109,7 +109,9 @@ Own checks
      - bank 28.7%, top 27.4%
    * - macro-path margin (``make macro-paths`` on the final databases and the sign-off SPEF at SS)
      - pass: bank 13 macros, worst 401.0 ps; top 2 staging macros, worst 525.7 ps, against 60 ps
-   * - flat timing (``make flat-timing``, both levels' sign-off netlists and SPEF)
-     - func at SS: setup -146.2 ps (TNS -1,835 ps, 56 endpoints), all from ``scan_in`` ports into
-       the south banks' first scan flops; hold +1.7 ps. The other five sessions had not ended
-       when this record was written
+   * - flat timing (``make flat-timing``, both levels' sign-off netlists and SPEF, one session
+       per mode and corner)
+     - func and mbist: setup -146.2 ps at SS (TNS -1,835 ps, 56 endpoints, all from ``scan_in``
+       ports into the south banks' first scan flops), +126.8 ps at FF; hold +1.7 ps at SS,
+       -6.2 ps at FF (18 endpoints). shift: setup met (+484.6 ps at SS); hold -220.3 ps at SS
+       (137 endpoints) and -124.4 ps at FF (154), the APB inputs. Every session fails

@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level (run 13): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels are routed to GDS (run 13) and the bank has a full `signoff run` in every mode and corner (run 14). The bank misses setup by 37.9 ps and hold by 6.9 ps and has slew violations after routing, and the top misses setup by 111.4 ps on its scan-in paths and hold in shift at its APB inputs, because the ECO stage's repair does not run yet. Both levels miss the static IR drop limit, and the top has one supply short into a bank. The top's `signoff run` and the flat timing had not ended when this was committed, and `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`; each names its run.
+**Status: not signed off.** Both levels are routed to GDS (run 13) and the bank has a full `signoff run` in every mode and corner (run 14). The bank misses setup by 37.9 ps and hold by 6.9 ps and has slew violations after routing, and the top misses setup by 111.4 ps on its scan-in paths and hold in shift at its APB inputs, because the ECO stage's repair does not run yet. Both levels miss the static IR drop limit, and the top has one supply short into a bank. The top's `signoff run` had not ended when this was committed (its drc was still running), and `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`; each names its run.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -18,7 +18,7 @@ The picture shows the routed top level (run 13): the four bank partitions, mirro
 | Main clock, setup at SS (top) | 1.111 ns | worst slack -111.4 ps in func and mbist (14 endpoints), from scan_in ports to the south banks; -108.4 ps in the flow's own report | 14, 13 |
 | Hold | 8 ps uncertainty | bank -6.9 ps at FF (8 endpoints); top -0.016 ps at FF in func and -217.8 ps at SS in shift (APB inputs) | 14 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir, routing (2 router markers), gatesim and record fail | 14 |
-| Sign-off, top | SIGNOFF PASS | not finished when committed; failed so far: slack, electrical, ir, lvs (one VSS short into a bank), macros, structure, crossings, gatesim | 14 |
+| Sign-off, top | SIGNOFF PASS | not finished when committed (drc, levels and record still to come); 17 checks passed, failed: slack, electrical, ir, lvs (one VSS short into a bank), macros, structure, crossings, gatesim | 14 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
 | BIST run length | under 40,000 cycles | 5,185 | bench mbist |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 14 (own check) |
@@ -30,7 +30,7 @@ The picture shows the routed top level (run 13): the four bank partitions, mirro
 | Macro clock lead | about 50 ps ahead of the registers | bank macros 6.1 to 50.5 ps ahead, staging macros 45.3 and 59.6 ps ahead at SS | 13, 11 |
 | Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS; top 3.94% VDD, 3.60% VSS with one feed point per bump (each pad now feeds its strap at 9 points, not yet rerun) | 14 |
 | Macro path setup slack | 60 ps with BIST and scan | bank worst 401.0 ps over 13 macros, top worst 525.7 ps over the 2 staging macros (SS, sign-off SPEF) | 14 (own check) |
-| Flat timing | reported in every mode at SS and FF | func at SS: setup -146.2 ps (56 endpoints, scan_in into the south banks), hold +1.7 ps; the other sessions had not ended | 14 (own check) |
+| Flat timing | reported in every mode at SS and FF | setup -146.2 ps at SS in func and mbist (56 endpoints, scan_in into the south banks' first scan flops), met in shift; hold -6.2 ps at FF in func and mbist (18 endpoints), -220.3 ps at SS and -124.4 ps at FF in shift (APB inputs) | 14 (own check) |
 | Cells | about 26,000 per bank, 16,000 spine | bank 37,091 and spine 44,624 after routing, about 193,000 in all | 13 |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; lines 98.9%, branches 97.8%; mutants 30 of 30 and 19 of 20, one survivor | 3094a6a |
 
@@ -50,7 +50,7 @@ Open (each listed in signoff/pending with its figure):
 
 - The ECO stage's repair: OpenROAD's resizer stops on the routed database (run 13), so the setup and hold misses above are not repaired.
 - The top's tree was balanced on the bank's views with its clock tree; against the routed bank's views the banks' registers are 10.7 to 17.7 ps (SS) and 26.9 to 33.2 ps (FF) late.
-- The top's full `signoff run` and flat timing had not ended when this was committed; the total IR drop of both levels (4.76% of VDD in run 14 against 2%) has not been run through `make ir-total`.
+- The top's `signoff run` had not ended when this was committed; the total IR drop of both levels (4.76% of VDD in run 14 against 2%) has not been run through `make ir-total`.
 - `make signoff` from a clean checkout: each stage of run 13 was run by hand on one build folder.
 - The bank's macros lead their registers by 6.1 to 50.5 ps, not about 50 ps.
 - One mutant survivor that the ports cannot show (run 05).
