@@ -10,25 +10,15 @@ module fakeram_256x64 (
   logic [63:0] mem [0:255];
   string own_path;
 
+  import bench_fault_pkg::add_macro;
+
   initial begin
     own_path = $sformatf("%m");
+    add_macro(own_path);
   end
 
   function automatic logic faulty();
-    string name;
-    int skip;
-    if (bench_fault_pkg::fault_instance.len() == 0) begin
-      return 1'b0;
-    end
-    name = bench_fault_pkg::fault_instance;
-    skip = own_path.len() - name.len();
-    if (skip < 0) begin
-      return 1'b0;
-    end
-    if (skip > 0 && own_path.substr(skip - 1, skip - 1) != ".") begin
-      return 1'b0;
-    end
-    return own_path.substr(skip, own_path.len() - 1) == name;
+    return bench_fault_pkg::fault_path.len() != 0 && own_path == bench_fault_pkg::fault_path;
   endfunction
 
   function automatic logic [63:0] read_word(input logic [63:0] word);

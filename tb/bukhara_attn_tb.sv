@@ -573,6 +573,14 @@ module bukhara_attn_tb;
     return 54'd1 << position;
   endfunction
 
+  // A fault that names no macro, or more than one, would leave the expected fail map wrong.
+  function automatic void place_fault(string fault);
+    int count;
+    count = bench_fault_pkg::select_fault(fault);
+    if (fault.len() != 0 && count != 1)
+      fail($sformatf("bench: fault '%s' names %0d macro instances, not one", fault, count));
+  endfunction
+
   // Variants of a BIST run
   localparam int BIST_PLAIN = 0;
   localparam int BIST_DOUBLE_START = 1;    // a second START while the first is still pending
@@ -586,7 +594,7 @@ module bukhara_attn_tb;
     longint start_cycle;
     logic [31:0] status;
 
-    bench_fault_pkg::fault_instance = fault;
+    place_fault(fault);
     bench_fault_pkg::fault_bit = $urandom;
     bench_fault_pkg::fault_value = 1'($urandom);
     apb_write_ok(ADDRESS_MBIST_CTRL, 32'h1);
@@ -636,7 +644,7 @@ module bukhara_attn_tb;
     apb_expect(ADDRESS_FAIL0, 32'hFFFF_FFFF, expected_map[31:0], $sformatf("MBIST_FAIL0 with fault '%s'", fault));
     apb_expect(ADDRESS_FAIL1, 32'hFFFF_FFFF, {10'd0, expected_map[53:32]},
                $sformatf("MBIST_FAIL1 with fault '%s'", fault));
-    bench_fault_pkg::fault_instance = "";
+    bench_fault_pkg::fault_path = "";
   endtask
 
   // TESTS
@@ -1572,7 +1580,7 @@ module bukhara_attn_tb;
     string what;
     string outcome;
 
-    bench_fault_pkg::fault_instance = fault;
+    place_fault(fault);
     bench_fault_pkg::fault_bit = $urandom;
     bench_fault_pkg::fault_value = 1'($urandom);
     apb_slip_ns = real'($urandom_range(999)) * period_ns / 1000.0;
@@ -1615,7 +1623,7 @@ module bukhara_attn_tb;
     status_exactly(MAIN_ACTIVE, what);
     apb_expect(ADDRESS_FAIL0, 32'hFFFF_FFFF, 32'd0, {what, ", MBIST_FAIL0"});
     apb_expect(ADDRESS_FAIL1, 32'hFFFF_FFFF, 32'd0, {what, ", MBIST_FAIL1"});
-    bench_fault_pkg::fault_instance = "";
+    bench_fault_pkg::fault_path = "";
     outcome = "";
     if (done_seen) outcome = ", MBIST_DONE read";
     if (map_seen) outcome = {outcome, ", fail map read"};
