@@ -81,11 +81,12 @@ signoff:
 	cat $(SIGNOFF_LOG)/steps.txt
 	! grep -v ' 0$$' $(SIGNOFF_LOG)/steps.txt
 
+# A full run records its figures in runs/signoff.csv, which is committed with the run's record.
 signoff-attn_bank:
-	signoff run signoff/attn_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/attn_bank
+	signoff run signoff/attn_bank.toml --record -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/attn_bank
 
 signoff-bukhara_attn:
-	signoff run signoff/bukhara_attn.toml $(SIGNOFF_BANK_VIEWS) -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/bukhara_attn
+	signoff run signoff/bukhara_attn.toml $(SIGNOFF_BANK_VIEWS) --record -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/bukhara_attn
 
 # The project's own checks of the routed levels, on the files of the sign-off runs.
 own-checks: STAGE_DB = 6_final.odb

@@ -376,14 +376,20 @@ Power grid
 ----------
 
 In the bank, M1 and M2 carry the rails, and M5 straps 0.12 um wide run north to south on a
-5.4 um pitch, VDD and VSS in pairs. The straps cross every macro, whose VDD and VSS are M4 bars
+2.7 um pitch, VDD and VSS in pairs. The straps cross every macro, whose VDD and VSS are M4 bars
 across its full width, and connect to them by M4 to M5 vias. The M5 straps are the bank's supply
-pins. The bank's share of the static drop limit is 0.5%.
+pins. The bank's share of the static drop limit is 0.5%. On a 5.4 um pitch the bank read 0.815%
+(run 14), nearly all of it in the single-cut via stacks from M5 down to the rails and along the
+rails, under the lanes' clock buffers, so the pitch was halved.
 
-At the top the spine has M5 straps on a 10.8 um pitch. M6 (0.288 um) and M7 (0.544 um) straps
-run on a 21.6 um pitch over the whole die and reach each bank's M5 pins from M6. M8 and M9 carry
-a mesh of 1.6 um straps with a VDD and a VSS strap every 25 um, so each rail has a strap every
-50 um. The top's share of the drop is 1.5%.
+At the top the spine has M5 straps on a 5.4 um pitch, and M6 (0.576 um) and M7 (1.088 um) straps
+on a 21.6 um pitch. The merge's wires cross the spine on M5 to M7, and denser straps there (M5
+every 2.7 um, M6 and M7 every 10.8 um) kept the global router from converging. Over each bank a
+grid of its own adds M6 pairs every 2.7 um and M7 pairs every 5.4 um, which reach the bank's M5
+pins from M6. Few top signals cross a bank, so these layers can be given up there. The M6 pairs lie symmetric about the bank's horizontal centre line, so that the
+mirrored banks meet the same pattern. M8 and M9 carry a mesh of 1.8 um straps with a VDD and a VSS
+strap every 6.25 um. Neither layer carries a signal, and 2 um is the widest strap that the rules
+allow. The top's share of the drop is 1.5%.
 
 The mesh is fed at bumps, not at every strap. VDD and VSS bumps each lie on a 50 um grid, the VSS
 grid offset by 25 um in both directions, and each bump is a 16 um pad over its rail's M9 strap.
@@ -391,8 +397,14 @@ The sign-off drop analysis takes as sources the points on that strap under each 
 runs ``scripts/bump_sources.tcl`` on the top's power grid and writes them, a point every 2 um
 along the strap's centre line under each pad, for 60 VDD and 50 VSS bumps on the 514.4 x 292.7 um
 die (540 and 450 points), into ``signoff/bukhara_attn.bumps.toml``, which the top's sign-off
-configuration includes. The script fails when a rail has no M9 strap under a bump column. Run 14
-fed each bump at one point only and read 3.94% (VDD) and 3.60% (VSS) of drop at the top.
+configuration includes. The script fails when a rail has no M9 strap under a bump column.
+
+With each bank's power in the analysis (about 82 mW a bank), the earlier top grid (M6 and M7 of
+0.288 and 0.544 um on a 21.6 um pitch, M8 and M9 of 1.6 um every 25 um) read 11.8% of drop. The
+analysis takes a bank's current into each of its M5 pins at the pin's middle, and the thin M5
+strap (about 3.9 ohm/um) between that point and the nearest M6 pair gave most of what was left
+once M8 and M9 were widened. The grid above was chosen from variants of the routed run-13 top,
+each judged by ``signoff run --only ir`` (run 15).
 
 Scan
 ----

@@ -61,13 +61,6 @@ views-attn_bank: route-attn_bank
 	$(call stage,attn_bank,views) VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_CORNER=FF
 
-# The timing views of the bank with its clock tree, on which the top's tree is balanced.
-.PHONY: cts-views-attn_bank
-cts-views-attn_bank: cts-attn_bank
-	$(call stage,attn_bank,views) VIEW_STAGE=cts VIEW_CORNER=SS
-	$(call stage,attn_bank,views) VIEW_STAGE=cts VIEW_CORNER=TT
-	$(call stage,attn_bank,views) VIEW_STAGE=cts VIEW_CORNER=FF
-
 # TOP
 # The top places the bank's abstract, written from its placed database. The abstract is a file
 # target so that the top's stages rerun neither the bank's flow nor an abstract that is newer
@@ -102,16 +95,18 @@ $(BUILD_ROOT)/attn_bank/6_final.gds:
 	$(MAKE) gds-attn_bank
 
 .PHONY: cts-bukhara_attn grt-bukhara_attn route-bukhara_attn gds-bukhara_attn
-# From the clock tree on, the top reads the bank's views with its clock tree, and its final
-# stage and GDS the routed bank's.
-cts-bukhara_attn: place-bukhara_attn cts-views-attn_bank
-	$(call stage,bukhara_attn,cts) BANK_VIEWS=cts
+# From the clock tree on, the top reads the routed bank's views. A tree balanced on the views
+# of the bank's own tree stage put the banks' registers 11 to 33 ps after the spine's once the
+# bank was routed, since its routed clock is slower than the estimate.
+cts-bukhara_attn: place-bukhara_attn views-attn_bank
+	$(call stage,bukhara_attn,cts) BANK_VIEWS=final
+	SIGNOFF_MODE=shift $(call stage,bukhara_attn,shift_hold) BANK_VIEWS=final
 
 grt-bukhara_attn: cts-bukhara_attn
-	$(call stage,bukhara_attn,grt) BANK_VIEWS=cts
+	$(call stage,bukhara_attn,grt) BANK_VIEWS=final
 
-route-bukhara_attn: grt-bukhara_attn views-attn_bank
-	$(call stage,bukhara_attn,droute) BANK_VIEWS=cts
+route-bukhara_attn: grt-bukhara_attn
+	$(call stage,bukhara_attn,droute) BANK_VIEWS=final
 	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
 	$(call stage,bukhara_attn,final) BANK_VIEWS=final
 

@@ -14,7 +14,7 @@ set_drive 0 [all_inputs]
 estimate_parasitics -placement
 write_timing_model -library_name attn_bank_place_$corner -cell_name attn_bank $build/$view
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/attn_bank.lef
+  write_block_abstract $build/attn_bank.lef
 }
 
 # IDEAL CLOCK

@@ -36,9 +36,10 @@ export ACC_GAP            = 30
 export PIN_BAND           = 20
 export PIN_START          = 43.5
 export PIN_PITCH          = 0.096
+export PART_PIN_PITCH     = 0.192
 export MACRO_ROW_HALO     = 2
 export TAP_DISTANCE       = 25
-export M5_STRAP_PITCH     = 5.4
+export M5_STRAP_PITCH     = 2.7
 
 # SCAN
 export SCAN_CHAINS    = 8
@@ -46,6 +47,8 @@ export SCAN_PORT_EDGE = east
 export SCAN_NO_END    =
 
 # PLACEMENT
+# The registers behind these output pins are moved beside them after global placement.
+export PORT_PINS          = part_data*
 export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 export PLACE_DENSITY      = 0.60
 export PLACE_ROUTABILITY  = 1
@@ -57,10 +60,13 @@ export CLOCK_MIN_LAYER    = M4
 # CLOCK TREE
 export CTS_BUFFER    = BUFx12f_ASAP7_75t_L
 export SETUP_MARGIN  = 10
-export HOLD_MARGIN   = 6
+export HOLD_MARGIN   = 12
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
+# Margins on the slew and capacitance limits at global route, in percent
+export SLEW_MARGIN        = 25
+export CAP_MARGIN         = 15
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
 # estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
 export ROUTE_SLACK_LIMIT  = 60

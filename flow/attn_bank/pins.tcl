@@ -9,13 +9,15 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 # PIN ORDER
 # Every pin is on the spine-facing (east) edge, from its south end up. Mirroring puts
 # the south end of every bank at the middle of the die, where fill, drain and merge meet.
+# The scan ports come first, so that every bank's chains start and end near the middle of
+# the die: at the north end of the south banks they were 290 um from the test pins.
 set groups {
+  test_mode scan_en {scan_in[*]} {scan_out[*]}
   {part_data[*]} part_valid cmd_score_done cmd_tile_done
   clk
   cmd_valid cmd_op {cmd_count[*]} cmd_restart cmd_drain_hold cmd_rd_valid cmd_rd_head {cmd_rd_row[*]}
   fill_valid fill_query {fill_data[*]}
   rst_n bist_sel bist_start bist_done {bist_fail[*]}
-  test_mode scan_en {scan_in[*]} {scan_out[*]}
 }
 
 proc bit_order {name} {
@@ -42,9 +44,11 @@ if {[llength $ordered] != $port_count} {
 }
 
 # PLACEMENT ON M4
-set pitch $::env(PIN_PITCH)
+# The part_ pins take every other track. Their 256 registers, inverters and port buffers sit
+# beside them, and on every track they overflowed the global router there.
 set y [expr {$::env(PIN_START) + 0.012}]
 foreach name $ordered {
+  set pitch [expr {[string match part_data* $name] ? $::env(PART_PIN_PITCH) : $::env(PIN_PITCH)}]
   place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size {0.240 0.024} -force_to_die_boundary
   set y [expr {$y + $pitch}]
 }

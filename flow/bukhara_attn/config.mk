@@ -17,9 +17,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # BANK VIEWS
-# BANK_VIEWS = place takes the abstract of the placed bank, cts the timing views of the bank
-# with its clock tree on the placed abstract, and final the views of the routed bank. Each
-# gives one Liberty view per corner, and HARDENED_LIBS is the slow one.
+# BANK_VIEWS = place takes the abstract of the placed bank, and final the views of the routed
+# bank. The two abstracts are the same. Each gives one Liberty view per corner, and
+# HARDENED_LIBS is the slow one.
 BANK_VIEWS ?= place
 BANK_DIR    = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank
 ifeq ($(BANK_VIEWS),final)
@@ -27,18 +27,13 @@ export HARDENED_LEFS    = $(BANK_DIR)/attn_bank_final.lef
 export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_final_SS.lib
 export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_final_TT.lib
 export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_final_FF.lib
-else ifeq ($(BANK_VIEWS),cts)
-export HARDENED_LEFS    = $(BANK_DIR)/attn_bank.lef
-export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_cts_SS.lib
-export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_cts_TT.lib
-export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_cts_FF.lib
 else ifeq ($(BANK_VIEWS),place)
 export HARDENED_LEFS    = $(BANK_DIR)/attn_bank.lef
 export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank.lib
 export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_place_TT.lib
 export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_place_FF.lib
 else
-$(error BANK_VIEWS must be place, cts or final)
+$(error BANK_VIEWS must be place or final)
 endif
 export HARDENED_LIBS = $(HARDENED_LIBS_SS)
 export HARDENED_GDS  = $(BANK_DIR)/6_final.gds
@@ -63,9 +58,10 @@ export MACRO_ROW_HALO = 2
 export TAP_DISTANCE   = 25
 
 # POWER
-export M5_STRAP_PITCH = 10.8
-export MESH_PITCH     = 21.6
-export BUMP_PITCH     = 50
+export M5_STRAP_PITCH   = 5.4
+export MESH_PITCH       = 21.6
+export UPPER_MESH_PITCH = 6.25
+export BANK_MESH_PITCH  = 2.7
 
 # SCAN
 export SCAN_CHAINS    = 4
@@ -86,10 +82,13 @@ export CLOCK_MIN_LAYER   = M4
 # CLOCK TREE
 export CTS_BUFFER          = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 60
-export HOLD_MARGIN         = 6
+export HOLD_MARGIN         = 10
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
+# Margins on the slew and capacitance limits at global route, in percent
+export SLEW_MARGIN        = 25
+export CAP_MARGIN         = 15
 # The merge's north-south wires pass the staging macros in the 14 um channel beside their pins
 # and on M5 to M7 above them. With a quarter of every layer kept free, global routing did not
 # converge there (about 1,000 edges of overflow after two extra iterations, none removed in 23

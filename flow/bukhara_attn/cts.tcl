@@ -28,7 +28,11 @@ foreach inst [$block getInsts] {
 # REGISTER TREE
 # The platform estimates clock wires at 51 ohm/um. The tree is routed high, so M5 (19 ohm/um)
 # is the better estimate.
+# test_mode is lifted so that the tree builder times clk through the APB clock mux. Held at 0,
+# it found no path to the APB registers (CTS-0179) and put 20 delay buffers ahead of the mux,
+# which clocked them 280 ps after the other registers in shift and broke hold at the APB inputs.
 set_wire_rc -clock -layer M5
+unset_case_analysis [get_ports test_mode]
 clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable -repair_clock_nets
 save_stage 4_1_tree.odb
 
@@ -289,7 +293,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-save_stage 4_cts.odb
+save_stage 4_2_func.odb
 
 # REPORTS
 estimate_parasitics -placement

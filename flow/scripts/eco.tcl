@@ -64,24 +64,94 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   dict set before [$net getName] [net_signature $net]
 }
-set old_insts {}
+set old_masters {}
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] 1
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The wires of the routed nets already take their tracks, so the global router's reserve for
+# detailed routing would count them twice. With the reserve, the incremental route of 2,217 nets
+# took 17 minutes of rip-up and reroute; without it, 40 seconds and no overflow.
+set_global_routing_layer_adjustment $layers 0
+global_route -start_incremental
+
+# CLOCK SINKS
+# A few registers hang at the end of a long leaf wire: u_bist/mismatch[124] sits 105 um from its
+# leaf buffer, and u_bist/mismatch[125] 23 um but behind 150 um of M2 and M3 around a macro, at
+# 144 and 244 ps of clock slew at TT. A register whose slew is over the limit at the slow corner
+# moves to the nearest leaf buffer of its own tree. Both leaf nets lose their wires, and the
+# extraction is repeated without them, so that they are estimated from placement until they are
+# routed again.
+set clock_slew_limit 60
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+    dict lappend leaves $tree [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
+  }
+}
+
+set moved 0
+foreach pin [get_pins -of_objects [all_registers] -filter is_clock] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} { continue }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+  set old_leaf [$iterm getNet]
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$old_leaf getName] -> tree]} { continue }
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest {}
+  foreach leaf [dict get $leaves $tree] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$net ne $old_leaf && ($nearest eq "" || $distance < $shortest)} {
+      set nearest $net
+      set shortest $distance
+    }
+  }
+  foreach net [list $old_leaf $nearest] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  incr moved
+  puts [format "%s: %.0f ps, moved from %s to %s" [get_full_name $pin] $slew [$old_leaf getName] [$nearest getName]]
+}
+if {$moved > 0} {
+  save_stage 5_2_named.odb
+  exec env EXTRACT_DB=5_2_named.odb EXTRACT_SPEF=5_2_route.spef openroad -no_splash -threads 1 -exit \
+    $::env(PROJECT_ROOT)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  read_routed_parasitics
 }
 
 # REPAIR
-# Only new and resized cells may move in legalization, so the routed neighbours keep their wires.
-global_route -start_incremental
-read_routed_parasitics
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+# repair_timing takes a routed block's parasitics from the global router, which holds no routes
+# in this session: the resizer crashed in makeBufferedNetGroute, and stopped with RSZ-0074 after
+# an incremental global route. The routed state is hidden from it for the repair, so it estimates
+# the nets that it changes from placement, as repair_design does.
+# The margins cover the step from those estimates to the extracted routes.
+rename design_is_routed routed_design_check
+proc design_is_routed {args} { return 0 }
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin 12
 set_dont_use $delay_cells
+rename design_is_routed {}
+rename routed_design_check design_is_routed
+report_corner_slack $reports/eco_repaired.txt
+puts [exec cat $reports/eco_repaired.txt]
+report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/eco_repaired_drv.txt
 
+# LEGALIZATION
+# Only new and resized cells may move, so the routed neighbours keep their wires.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
+      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -91,7 +161,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
+# REROUTE
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
@@ -102,9 +174,29 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "$changed nets changed in the repair"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+puts "$changed nets changed, [expr {[llength [$block getInsts]] - [dict size $old_masters]}] cells added"
+global_route -end_incremental -verbose -congestion_report_file $reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router keeps every net that still has its wires and routes the rest. It can stop on a pin
+# that it finds no access point for (DRT-1231), even on a net that the repair left alone. That
+# net then loses its wires too, and the route starts again.
+foreach attempt {1 2 3} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} { break }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || $attempt == 3} { error "detailed route: $message" }
+  foreach {line pin} $pins {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "[$net getName] is routed again for $pin"
+  }
+}
 save_stage 5_3_eco.odb
+check_antennas -report_file $reports/eco_antennas.txt

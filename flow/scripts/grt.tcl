@@ -54,13 +54,17 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 
+# The routed and extracted nets came out slower than their global routes, with 766 pins over
+# the slew limit at sign-off, so the design rules are repaired with a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-foreach round {1 2} {
+# Legalizing the hold buffers of the first round cost the lanes 120 ps of setup, so a third
+# round repairs what the second one moved.
+foreach round {1 2 3} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_dont_use $delay_cells

@@ -95,3 +95,36 @@ proc set_routing_adjustments {} {
     set_global_routing_layer_adjustment $layers $value
   }
 }
+
+# BLOCK ABSTRACT
+# write_abstract_lef obstructs the bounding box of the block's shapes, which stopped up to 0.9 um
+# short of the outline on the placed bank and 0.14 um on the routed one. The top routed a supply
+# wire into that gap and shorted it to the bank, so every obstruction is widened to the outline.
+# The placed and routed abstracts are then the same.
+proc write_block_abstract {file} {
+  write_abstract_lef -bloat_occupied_layers $file
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set widened 0
+  set inside 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set inside 1 }
+    if {$inside && [regexp {^\s*END\s*$} $line]} { set inside 0 }
+    if {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr widened
+    }
+    lappend kept $line
+  }
+  if {$widened == 0} { error "abstract $file has no obstruction to widen" }
+  set handle [open $file w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+}

@@ -5,12 +5,52 @@ set reports $::env(BUILD_DIR)/reports
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
+# Timing-driven placement pulls registers toward their critical ports and macros.
 set routability {}
 if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set routability -routability_driven
 }
-global_placement {*}$routability -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+
+# PORT REGISTERS
+# The drain's output registers lie between the accumulators at the outer end and the part_ pins
+# on the spine-facing edge. Placed by wire length they spread over the whole width, and the
+# output budget was missed by 144 ps at global route. Each is moved beside its pin with the
+# inverter that turns its QN into the port's value, and legalization finds them room there. A
+# fence in global placement made the placer diverge (GPL-0305, GPL-0307).
+if {[info exists ::env(PORT_PINS)] && $::env(PORT_PINS) ne ""} {
+  set edge [[$block getCoreArea] xMax]
+  set step [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {![string match $::env(PORT_PINS) [$port getName]]} { continue }
+    set pin_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
+    set net [$port getNet]
+    set x [expr {$edge - $step}]
+    # Walk back through port buffers and the inverter to the register.
+    for {set level 0} {$level < 4} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { break }
+      $driver setLocation $x $pin_y
+      incr moved
+      set master [$driver getMaster]
+      if {[$master isSequential]} { break }
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+      }
+      if {[llength $inputs] != 1} { break }
+      set net [lindex $inputs 0]
+      set x [expr {$x - $step}]
+    }
+  }
+  if {$moved == 0} { error "PORT_PINS $::env(PORT_PINS) matches no driven port" }
+  puts "$moved port cells moved beside their pins"
+}
 save_stage 3_1_global.odb
 
 # SCAN CHAINS
