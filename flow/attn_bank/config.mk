@@ -70,9 +70,9 @@ export CAP_MARGIN         = 15
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
 # estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
 export ROUTE_SLACK_LIMIT  = 60
-# The ECO stage's repair stops in the resizer on the routed database (RSZ-0074 with the
-# incremental router, a crash in makeBufferedNetGroute without it), so the stage only renames
-# the nets for extraction and keeps the routed database until that is solved.
+# The ECO stage's repair runs on the routed database, but on run 13's bank its 1,159 new cells
+# left 14,089 violations after the router's first pass, so the stage only renames the nets for
+# extraction and keeps the routed database until the change is small enough to route.
 export ECO_REPAIR ?= 0
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
