@@ -41,10 +41,10 @@ Stages
      - ``attn_bank.lef``, ``attn_bank.lib``
    * - clock tree and repair
      - ``flow/<level>/cts.tcl``
-     - ``4_1_tree.odb``, ``4_cts.odb``
-   * - bank timing views with the clock tree, for the top's tree
-     - ``flow/attn_bank/views.tcl`` with ``VIEW_STAGE=cts``
-     - ``attn_bank_cts_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``4_1_tree.odb``, ``4_cts.odb`` (the top's ``4_2_func.odb``)
+   * - top only: hold repair in shift
+     - ``flow/bukhara_attn/shift_hold.tcl``
+     - ``4_cts.odb``
    * - test-net buffer trees, global route and repair
      - ``flow/scripts/grt.tcl``
      - ``5_1_grt.odb``
@@ -67,15 +67,15 @@ Stages
 The make targets are ``synth-<level>``, ``floorplan-<level>``, ``place-<level>``,
 ``cts-<level>``, ``grt-<level>``, ``route-<level>`` (detailed route, ECO and final) and
 ``gds-<level>``, with ``synth``, ``floorplan`` and ``place`` for both levels, and
-``views-attn_bank`` and ``cts-views-attn_bank`` for the bank's views. ``make signoff``
-builds both levels to GDS, runs ``signoff run`` on each and then the project's own checks.
+``views-attn_bank`` for the bank's views. ``make signoff`` builds both levels to GDS, runs
+``signoff run`` on each and then the project's own checks.
 
-The top reads the bank in three forms. Its floorplan and placement read the abstract of the
-placed bank (``BANK_VIEWS=place``). Its clock tree, global and detailed route read the timing
-views of the bank with its clock tree (``BANK_VIEWS=cts``), whose insertion delay comes from
-placement estimates with the tree's wires on M5, so the top's tree can be built while the bank
-is routed. Its ECO, final stage and GDS read the routed bank's views, abstract and layout
-(``BANK_VIEWS=final``). The footprint and pins are the same in all three.
+The top reads the bank in two forms. Its floorplan and placement read the abstract of the placed
+bank (``BANK_VIEWS=place``), and every stage from the clock tree on reads the routed bank's
+views, abstract and layout (``BANK_VIEWS=final``). The top's tree was first balanced on timing
+views of the bank's tree stage, whose clock came out 13 to 21 ps early against the routed bank,
+so the banks' registers were late against the spine's. Both abstracts obstruct the bank's whole
+outline on M1 to M5, so they are the same file but for their names.
 ``NUM_CORES`` (default 4) sets the threads of each run. ``check-floorplan-<level>`` runs
 ``scripts/check_floorplan.tcl`` on the placed database.
 
@@ -173,12 +173,19 @@ is then 212.0 x 167.4 um instead of about 210 x 140.
 Bank pins
 ---------
 
-All 571 signal pins are on the east edge in M4, two tracks apart (0.096 um), from 43.5 um above
-the south corner up to 98.3 um. That span faces the center band, since the south macro row (up to
+All 571 signal pins are on the east edge in M4, two tracks apart (0.096 um), and the 256
+``part_data`` pins four tracks apart (0.192 um), from 43.5 um above the south corner up to
+122.9 um. That span faces the center band, since the south macro row (up to
 43.1 um) blocks M2 and M4 and its pins would have to run north along the pin band first. Because the south banks are mirrored, the south end of every bank
 lies at the die's middle, where the fill broadcast, the drain and the merge meet. The order from
-the south is: ``part_data``, ``part_valid``, the command outputs, ``clk``, the command inputs,
-``fill_*``, ``rst_n``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+the south is: ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``part_data``,
+``part_valid``, the command outputs, ``clk``, the command inputs, ``fill_*``, ``rst_n`` and
+``bist_*``. The scan pins come first, so that every bank's chains start and end near the middle
+of the die; at the north end of the column the south banks' scan pins lay 290 um from the test
+pins, and the top missed setup from ``scan_in`` by 111 ps (run 14). After global placement,
+``place.tcl`` moves each ``part_data`` pin's port buffer, inverter and register beside the pin,
+since a register on a two-pin path placed by wire length can lie anywhere between the
+accumulators and the pin.
 
 Bank port budgets
 -----------------
@@ -296,7 +303,7 @@ builds the bank's tree in these steps:
   register below it, by up to 200 ps.
 - The constraints are read again, so that the port budgets count from the built tree's mean
   arrival, and setup and hold are repaired with SS and FF loaded (``SETUP_MARGIN`` 10 ps,
-  ``HOLD_MARGIN`` 6 ps). Hold repair may use the platform's delay cells (``HB*xp67``), which the
+  ``HOLD_MARGIN`` 12 ps in the bank, 10 ps at the top). Hold repair may use the platform's delay cells (``HB*xp67``), which the
   flow's list of barred cells otherwise excludes.
 
 The top's ``cts.tcl`` builds the spine's register tree with the banks' and staging macros' clock
@@ -313,6 +320,14 @@ pins off the net, then:
 - Each staging macro gets a buffer of its own fed from the tree two levels above its nearest
   registers, moved up or given delay buffers until it leads them by about 50 ps.
 - Setup and hold are repaired at SS and FF, as in the bank.
+
+The tree builder times its branches with the constraints, which hold ``test_mode`` at 0 and so
+cut clk's path through the APB clock mux. It then found no path to the APB registers (CTS-0179)
+and put 20 delay buffers ahead of the mux, which clocked them 280 ps late in shift. The stage
+lifts the case analysis on ``test_mode`` for the tree builder. In shift the APB registers share
+the spine's chains with the main registers, and the functional constraints see those links as
+crossings without a hold check, so ``shift_hold.tcl`` repairs hold once more with the shift
+constraints (``SIGNOFF_MODE=shift``) before global routing.
 
 Routing
 -------

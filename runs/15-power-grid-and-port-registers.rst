@@ -176,3 +176,50 @@ shown, and hold 6.9 ps short at FF after a 6 ps margin. ``repair_design`` at glo
 takes a 25% slew and 15% capacitance margin, the bank's hold margin is 12 ps and the top's
 10 ps, and a third repair round follows the hold buffers' legalization, which cost the lanes
 120 ps of setup in run 13.
+
+Global routing
+--------------
+
+Neither level reached a converged global route with these changes in this pass. The global
+router's extra iterations run one thread, so variants ran side by side in scratch folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and variant
+     - Changes against run 13
+     - Extra iterations
+   * - top, v10 grid (the flow)
+     - all of the above
+     - over 36 without converging when stopped
+   * - top, v8 grid (first try)
+     - spine M5 every 2.7 um, M6 and M7 every 10.8 um
+     - over 32 without converging when stopped
+   * - top, run 13's grid (topc)
+     - new bank abstract, tree and repair changes, old grid
+     - 18, no overflow (9.6 minutes)
+   * - bank, first try
+     - M5 every 2.7 um, scan pins first, no timing-driven placement, no port move
+     - about 30, no overflow (15.6 minutes)
+   * - bank, part_ pins on every track, port move, timing-driven
+     - 
+     - 50 without converging; the router then dropped the clock's non-default rule
+       (GRT-0273) and started again
+   * - bank, part_ pins on every other track, port move, timing-driven (the flow)
+     - 
+     - 50 without converging, GRT-0273, and a third start
+   * - bank, as the flow without the port move (banka)
+     - 
+     - 50 without converging
+   * - bank, as the flow with M5 every 5.4 um (bankb)
+     - 
+     - 50 without converging, GRT-0273
+
+The top converges with run 13's grid and not with the denser spine M5 of v8 and v10, so the
+spine's M5 straps are the likely cause: the merge's wires cross the spine on M5 to M7, and M5
+there was already 31% used. A spine with M5 every 10.8 um and wide M6 and M7 every 10.8 um read
+1.74% of drop (v12), and with M6 and M7 every 21.6 um 2.78% (v13), both over the 1.5% share, so
+the spine needs another way to reach its rails than more M5 straps. Every bank variant with
+timing-driven placement failed to converge, with or without the port move and at either M5
+pitch, while the one without it converged, so timing-driven placement is the first suspect
+there.

@@ -156,3 +156,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 
      - 
      - 
+   * - 15
+     - both
+     - power-grid variants (routed run-13 top), placement, clock tree, global routing
+     - see the record
+     - 
+     - 
+     - see the record
+     - 
+     - 
+     - 

@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level (run 13): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels are routed to GDS (run 13) and the bank has a full `signoff run` in every mode and corner (run 14). The bank misses setup by 37.9 ps and hold by 6.9 ps and has slew violations after routing, and the top misses setup by 111.4 ps on its scan-in paths and hold in shift at its APB inputs, because the ECO stage's repair does not run yet. Both levels miss the static IR drop limit, and the top has one supply short into a bank. The top's `signoff run` had not ended when this was committed (its drc was still running), and `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`; each names its run.
+**Status: not signed off.** Both levels were routed to GDS in run 13 and signed off in every mode and corner in run 14, which left setup, hold, slew, IR drop and one supply short open. Run 15 changed the floorplan, power grid and clock tree of both levels for those misses (the bank's port registers and scan pins, both power grids, the bank abstract's outline, the APB clock in shift) and has taken both levels through the clock tree again; they have not been routed with these changes yet, so the sign-off figures below are still run 14's, on run 13's databases. Gate-level simulation, structure and crossings now pass on those databases. `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8` unless a row names run 15 (commit `c684116`); each names its run.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -17,8 +17,8 @@ The picture shows the routed top level (run 13): the four bank partitions, mirro
 | Main clock, setup at SS (bank) | 1.111 ns | worst slack -37.9 ps, TNS -231.0 ps, 13 endpoints in the lane multiplier | 14 |
 | Main clock, setup at SS (top) | 1.111 ns | worst slack -111.4 ps in func and mbist (14 endpoints), from scan_in ports to the south banks; -108.4 ps in the flow's own report | 14, 13 |
 | Hold | 8 ps uncertainty | bank -6.9 ps at FF (8 endpoints); top -0.016 ps at FF in func and -217.8 ps at SS in shift (APB inputs) | 14 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir, routing (2 router markers), gatesim and record fail | 14 |
-| Sign-off, top | SIGNOFF PASS | not finished when committed (drc, levels and record still to come); 17 checks passed, failed: slack, electrical, ir, lvs (one VSS short into a bank), macros, structure, crossings, gatesim | 14 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir, routing (2 router markers), gatesim and record fail. In run 15 gatesim passes on the same database | 14, 15 |
+| Sign-off, top | SIGNOFF PASS | not finished when committed (drc, levels and record still to come); 17 checks passed, failed: slack, electrical, ir, lvs (one VSS short into a bank), macros, structure, crossings, gatesim. In run 15 structure, crossings and gatesim pass on the same database | 14, 15 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
 | BIST run length | under 40,000 cycles | 5,185 | bench mbist |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 14 (own check) |
@@ -28,7 +28,7 @@ The picture shows the routed top level (run 13): the four bank partitions, mirro
 | Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452 | 10, 09 |
 | Port register skew | as the port budgets allow | bank 15.8 ps, top 4.4 ps at SS | 13 |
 | Macro clock lead | about 50 ps ahead of the registers | bank macros 6.1 to 50.5 ps ahead, staging macros 45.3 and 59.6 ps ahead at SS | 13, 11 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS; top 3.94% VDD, 3.60% VSS with one feed point per bump (each pad now feeds its strap at 9 points, not yet rerun) | 14 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS (run 14); top 11.84% VDD, 12.60% VSS on run 13's top with the banks' power, and 1.39% / 1.31% with run 15's grid on a scratch copy of it (not yet routed) | 14, 15 |
 | Macro path setup slack | 60 ps with BIST and scan | bank worst 401.0 ps over 13 macros, top worst 525.7 ps over the 2 staging macros (SS, sign-off SPEF) | 14 (own check) |
 | Flat timing | reported in every mode at SS and FF | setup -146.2 ps at SS in func and mbist (56 endpoints, scan_in into the south banks' first scan flops), met in shift; hold -6.2 ps at FF in func and mbist (18 endpoints), -220.3 ps at SS and -124.4 ps at FF in shift (APB inputs) | 14 (own check) |
 | Cells | about 26,000 per bank, 16,000 spine | bank 37,091 and spine 44,624 after routing, about 193,000 in all | 13 |
@@ -41,17 +41,18 @@ Closed:
 - Specification, interface and design review (doc/).
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`.
-- Self-checking testbench, 12 runs, passing under `signoff`, with coverage above 90% and mutants.
+- Self-checking testbench, 12 runs, passing under `signoff`, with coverage above 90% and mutants. Gate-level simulation passes on the synthesized and routed netlists of both levels (run 15).
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner.
-- Global routing without overflow at both levels, detailed routing with 2 router violations left in the bank and none at the top, no antenna violation.
+- Both levels routed to GDS once (run 13), with 2 router violations left in the bank and none at the top, no antenna violation.
 - The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop and the bump feed points, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
 
 Open (each listed in signoff/pending with its figure):
 
-- The ECO stage's repair: OpenROAD's resizer stops on the routed database (run 13), so the setup and hold misses above are not repaired.
-- The top's tree was balanced on the bank's views with its clock tree; against the routed bank's views the banks' registers are 10.7 to 17.7 ps (SS) and 26.9 to 33.2 ps (FF) late.
-- The top's `signoff run` had not ended when this was committed; the total IR drop of both levels (4.76% of VDD in run 14 against 2%) has not been run through `make ir-total`.
-- `make signoff` from a clean checkout: each stage of run 13 was run by hand on one build folder.
+- Routing with run 15's changes. The bank's part_ registers now sit at its pins, its scan pins at the middle of the die, both power grids are denser and the bank abstract covers its outline; the levels have been taken through the clock tree and into global routing, but not yet routed.
+- Setup and hold on the routed levels (run 14): bank -37.9 ps setup and -6.9 ps hold; top -111.4 ps setup on its scan-in paths and -217.8 ps hold in shift at its APB inputs, for which run 15 changed the clock tree.
+- The ECO stage: its repair now runs on the routed database, but the detailed route of a change of 1,159 cells did not converge (run 15), so it is left off.
+- Static IR drop: the top's grid read 11.8% once the banks' power was counted; run 15's grid reads 1.39% on a scratch copy of run 13's top and is not yet routed. The bank read 0.815% against 0.5% and its strap pitch is halved since.
+- The top's `signoff run` of run 14 did not finish (drc, levels, record), no run has recorded its figures yet, and `make signoff` has not been run from a clean checkout.
 - The bank's macros lead their registers by 6.1 to 50.5 ps, not about 50 ps.
 - One mutant survivor that the ports cannot show (run 05).
 - Cell counts above the plan's estimates: bank 37,091 against 26,000 and spine 44,624 against 16,000, of which the eight merge lanes are about 31,000.
