@@ -198,6 +198,9 @@ router's extra iterations run one thread, so variants ran side by side in scratc
    * - top, run 13's grid (topc)
      - new bank abstract, tree and repair changes, old grid
      - 18, no overflow (9.6 minutes)
+   * - top, spine M5 every 10.8 um, M6 and M7 every 10.8 um, bank grid as v10 (topd)
+     - v12's grid
+     - over 24 without converging when this record was written
    * - bank, first try
      - M5 every 2.7 um, scan pins first, no timing-driven placement, no port move
      - about 30, no overflow (15.6 minutes)
@@ -214,12 +217,22 @@ router's extra iterations run one thread, so variants ran side by side in scratc
    * - bank, as the flow with M5 every 5.4 um (bankb)
      - 
      - 50 without converging, GRT-0273
+   * - bank, as the flow without timing-driven placement (banke)
+     - 
+     - over 16 and still running when this record was written
 
-The top converges with run 13's grid and not with the denser spine M5 of v8 and v10, so the
-spine's M5 straps are the likely cause: the merge's wires cross the spine on M5 to M7, and M5
-there was already 31% used. A spine with M5 every 10.8 um and wide M6 and M7 every 10.8 um read
-1.74% of drop (v12), and with M6 and M7 every 21.6 um 2.78% (v13), both over the 1.5% share, so
-the spine needs another way to reach its rails than more M5 straps. Every bank variant with
+The top converges with run 13's grid and with none of the denser ones tried, including topd,
+whose spine M5 is run 13's. So the spine's M5 straps are not the only cause: the wider M6 and M7
+straps and the banks' own M6 and M7 pairs (which take 40% of M6 and 33% of M7 over the die)
+count as well, although M6 and M7 were only 4% used in run 13. The grid must be chosen again
+from the congestion map of a converged run. A spine with M5 every 10.8 um and wide M6 and M7
+every 10.8 um read 1.74% of drop (v12), and with M6 and M7 every 21.6 um 2.78% (v13), both over
+the 1.5% share. Every bank variant with
 timing-driven placement failed to converge, with or without the port move and at either M5
 pitch, while the one without it converged, so timing-driven placement is the first suspect
 there.
+
+What is left for the next pass: a grid that both converges and meets the drop limit at the top,
+chosen from the congestion map; the cause of the bank's non-convergence (banke separates the
+timing-driven placement from the rest); then routing, the ECO and the full sign-off of both
+levels. Run 14's figures stand until then.

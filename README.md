@@ -48,7 +48,7 @@ Closed:
 
 Open (each listed in signoff/pending with its figure):
 
-- Routing with run 15's changes. The bank's part_ registers now sit at its pins, its scan pins at the middle of the die, both power grids are denser and the bank abstract covers its outline; the levels have been taken through the clock tree and into global routing, but not yet routed.
+- Routing with run 15's changes. The bank's part_ registers now sit at its pins, its scan pins at the middle of the die, both power grids are denser and the bank abstract covers its outline. Both levels were taken through the clock tree, but global routing did not converge with these changes at either level (run 15): the top converges with run 13's grid and not with the denser ones, and the bank failed in every variant with timing-driven placement.
 - Setup and hold on the routed levels (run 14): bank -37.9 ps setup and -6.9 ps hold; top -111.4 ps setup on its scan-in paths and -217.8 ps hold in shift at its APB inputs, for which run 15 changed the clock tree.
 - The ECO stage: its repair now runs on the routed database, but the detailed route of a change of 1,159 cells did not converge (run 15), so it is left off.
 - Static IR drop: the top's grid read 11.8% once the banks' power was counted; run 15's grid reads 1.39% on a scratch copy of run 13's top and is not yet routed. The bank read 0.815% against 0.5% and its strap pitch is halved since.
