@@ -40,6 +40,8 @@ export PART_PIN_PITCH     = 0.192
 export MACRO_ROW_HALO     = 2
 export TAP_DISTANCE       = 25
 export M5_STRAP_PITCH     = 2.7
+# Global placement keeps out of the channels between macros narrower than this (um).
+export MACRO_CHANNEL_BLOCK = 20
 
 # SCAN
 export SCAN_CHAINS    = 8
@@ -51,6 +53,9 @@ export SCAN_NO_END    =
 export PORT_PINS          = part_data*
 export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 export PLACE_DENSITY      = 0.60
+# Global placement by wire length. With timing-driven placement, global routing did not converge
+# in any variant tried; the part_ registers are moved to their pins after it (PORT_PINS).
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_ROUTABILITY  = 1
 export CELL_PAD           = 1
 export MIN_ROUTING_LAYER  = M2
@@ -63,7 +68,9 @@ export SETUP_MARGIN  = 10
 export HOLD_MARGIN   = 12
 
 # ROUTING
-export ROUTING_ADJUSTMENT = 0.25
+# With a quarter of each layer kept free, global routing kept 49 edges of overflow (M4) after
+# 50 extra iterations; with a fifth it converged after 21.
+export ROUTING_ADJUSTMENT = 0.20
 # Margins on the slew and capacitance limits at global route, in percent
 export SLEW_MARGIN        = 25
 export CAP_MARGIN         = 15

@@ -129,4 +129,33 @@ foreach box [list $query_box $acc0_box] {
   [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $core_top] setSoft
 }
 
+# MACRO CHANNELS
+# Each channel between two macros side by side takes the pins of one or both of them, up to
+# 280 nets, on M2 to M5. With logic placed in it as well, global routing overflowed in and at
+# the mouths of the latent channels (2,600 gcells after five rounds, latent_rdata, fill_data_q
+# and acc_rdata the most common nets), and did not converge in 50 rounds. Global placement keeps
+# out of every channel under MACRO_CHANNEL_BLOCK um wide; the blockages are soft, so taps and
+# legalization may still use them.
+if {[info exists ::env(MACRO_CHANNEL_BLOCK)] && $::env(MACRO_CHANNEL_BLOCK) > 0} {
+  set limit [expr {round($::env(MACRO_CHANNEL_BLOCK) * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  set channels 0
+  foreach left $boxes {
+    foreach right $boxes {
+      set gap [expr {[$right xMin] - [$left xMax]}]
+      if {$gap <= $site_width * $dbu || $gap > $limit} { continue }
+      set y_min [expr {max([$left yMin], [$right yMin])}]
+      set y_max [expr {min([$left yMax], [$right yMax])}]
+      if {$y_max <= $y_min} { continue }
+      [odb::dbBlockage_create $block [$left xMax] $y_min [$right xMin] $y_max] setSoft
+      incr channels
+    }
+  }
+  if {$channels == 0} { error "MACRO_CHANNEL_BLOCK: no channel under $::env(MACRO_CHANNEL_BLOCK) um found" }
+  puts "soft blockages over $channels macro channels"
+}
+
 save_stage 2_1_floorplan.odb

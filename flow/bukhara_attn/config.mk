@@ -92,8 +92,12 @@ export CAP_MARGIN         = 15
 # The merge's north-south wires pass the staging macros in the 14 um channel beside their pins
 # and on M5 to M7 above them. With a quarter of every layer kept free, global routing did not
 # converge there (about 1,000 edges of overflow after two extra iterations, none removed in 23
-# more); with a tenth of M5 to M7 kept free it had 55 after two.
-export UPPER_LAYER_ADJUSTMENT = M5-M7 0.10
+# more); with a tenth of M5 to M7 kept free it had 55 after two. The grid of run 15 puts M6 and
+# M7 pairs over the banks, which leaves the staging channel's wires fewer detours over the east
+# banks' edge: with a tenth kept free, 279 edges of overflow after five extra iterations, mostly
+# M6 at x 260 to 300 um beside the staging macros, and no convergence in 36; with none kept free
+# on M5 to M7, 13 after five and none after 13. M6 and M7 are 5 to 7% used over the die.
+export UPPER_LAYER_ADJUSTMENT = M5-M7 0.0
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
 # estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
 export ROUTE_SLACK_LIMIT  = 60

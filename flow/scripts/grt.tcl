@@ -42,7 +42,8 @@ set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_adjustments
 pin_access
-if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
+if {[catch {global_route -congestion_iterations $iterations -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   save_stage 5_1_grt_failed.odb
   error "global route: $message"
 }

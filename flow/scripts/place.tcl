@@ -5,13 +5,18 @@ set reports $::env(BUILD_DIR)/reports
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
-# Timing-driven placement pulls registers toward their critical ports and macros.
+# Timing-driven placement pulls registers toward their critical ports and macros; a level may
+# turn it off with PLACE_TIMING_DRIVEN = 0.
 set routability {}
+set timing_driven {}
+if {![info exists ::env(PLACE_TIMING_DRIVEN)] || $::env(PLACE_TIMING_DRIVEN)} {
+  set timing_driven -timing_driven
+}
 if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set routability -routability_driven
 }
-global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+global_placement {*}$timing_driven {*}$routability -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # PORT REGISTERS
 # The drain's output registers lie between the accumulators at the outer end and the part_ pins
