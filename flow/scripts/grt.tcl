@@ -65,7 +65,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Legalizing the hold buffers of the first round cost the lanes 120 ps of setup, so a third
 # round repairs what the second one moved.
-foreach round {1 2 3} {
+set rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] ? $::env(GRT_REPAIR_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_dont_use $delay_cells
