@@ -269,6 +269,8 @@ Every memory is a single-port macro behind a wrapper that carries the test mux.
 
 A read returns data after the clock edge that samples ce = 1 and we = 0. A read during a write returns the old data.
 
+A macro is enabled (ce = 1) only for a read or a write that the design needs. While the engine is idle and no BIST run is in progress, ce is 0 at all 54 macros.
+
 Latent words
 ------------
 

@@ -11,6 +11,7 @@ module fakeram_256x128 (
   string own_path;
 
   import bench_fault_pkg::add_macro;
+  import bench_fault_pkg::note_enable;
 
   initial begin
     own_path = $sformatf("%m");
@@ -42,6 +43,13 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= read_word(mem[addr_in]);
+    end
+  end
+
+  // ENABLE WATCH
+  always @(posedge clk) begin
+    if (bench_fault_pkg::watch_enables && ce_in !== 1'b0) begin
+      note_enable(own_path);
     end
   end
 

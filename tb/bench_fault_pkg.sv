@@ -7,8 +7,18 @@ package bench_fault_pkg;
   int unsigned fault_bit = 0;
   bit fault_value = 1'b1;         // value the bit is stuck at
 
+  // Macros seen enabled while the testbench holds the engine idle
+  bit watch_enables = 1'b0;
+  string enabled_path = "";
+  longint enabled_count = 0;
+
   function automatic void add_macro(string path);
     macro_paths.push_back(path);
+  endfunction
+
+  function automatic void note_enable(string path);
+    if (enabled_count == 0) enabled_path = path;
+    enabled_count++;
   endfunction
 
   function automatic bit separator(byte character);

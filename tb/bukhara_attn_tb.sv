@@ -31,6 +31,7 @@ module bukhara_attn_tb;
   localparam int RESET_ENTRY_EDGES = 3;    // first edge sampling rst_n low at which no transfer may happen
   localparam int RESET_EXIT_EDGES = 3;     // edges sampling rst_n high at which no transfer may happen yet
   localparam longint STALL_LIMIT = 30000;
+  localparam int IDLE_ENABLE_CYCLES = 64;
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -505,6 +506,19 @@ module bukhara_attn_tb;
     repeat (200) @(posedge clk);
   endtask
 
+  // Holds the stimulus for a while once STATUS shows the engine idle, and fails if any macro is enabled
+  task automatic check_idle_enables(input string what);
+    apb_expect(ADDRESS_STATUS, ENGINE_BUSY | MBIST_BUSY, 32'd0, what);
+    @(posedge clk);
+    bench_fault_pkg::enabled_count = 0;
+    bench_fault_pkg::watch_enables = 1'b1;
+    repeat (IDLE_ENABLE_CYCLES) @(posedge clk);
+    bench_fault_pkg::watch_enables = 1'b0;
+    if (bench_fault_pkg::enabled_count != 0)
+      fail($sformatf("%s: %s had ce_in 1 with the engine idle (%0d macro cycles in %0d cycles)", what,
+                     bench_fault_pkg::enabled_path, bench_fault_pkg::enabled_count, IDLE_ENABLE_CYCLES));
+  endtask
+
   // Fill beats are counted from the last main reset, so waits are relative
   task automatic wait_beats(longint count);
     longint target;
@@ -693,6 +707,7 @@ module bukhara_attn_tb;
     check(head_tile_cycles * lanes <= LANE_CYCLE_GOAL,
           $sformatf("%0d cycles per head per tile at %0d lanes is above %0d lane cycles", head_tile_cycles, lanes,
                     LANE_CYCLE_GOAL));
+    check_idle_enables("macro enables after the workload");
   endtask
 
   // BIST runs, clean and with faults
@@ -729,6 +744,7 @@ module bukhara_attn_tb;
     apb_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, MAIN_ACTIVE | MBIST_DONE | MBIST_FAIL, "STATUS after BIST and traffic");
     apb_expect(ADDRESS_FAIL0, 32'hFFFF_FFFF, 32'd0, "MBIST_FAIL0 held after traffic");
     apb_expect(ADDRESS_FAIL1, 32'hFFFF_FFFF, 32'h0020_0000, "MBIST_FAIL1 held after traffic");
+    check_idle_enables("macro enables after BIST and traffic");
   endtask
 
   // Main reset alone in mid-traffic, during the result, during BIST and against a START
@@ -1835,6 +1851,7 @@ module bukhara_attn_tb;
     wait_idle();
     apb_poll(32'hFFFF_FFFF, MAIN_ACTIVE, 20, seen);
     check(seen, $sformatf("STATUS %h with the engine idle after traffic", apb_data));
+    check_idle_enables("macro enables after traffic and a refused START");
   endtask
 
   // MAIN
