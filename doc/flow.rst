@@ -76,6 +76,13 @@ views, abstract and layout (``BANK_VIEWS=final``). The top's tree was first bala
 views of the bank's tree stage, whose clock came out 13 to 21 ps early against the routed bank,
 so the banks' registers were late against the spine's. Both abstracts obstruct the bank's whole
 outline on M1 to M5, so they are the same file but for their names.
+
+``make ... TOP_TREE_VIEWS=grt`` lets the top's tree, global route and detailed route start
+while the bank is still in detailed routing. They then read early views written from the bank's
+global-route database with its global-route parasitics (``views-grt-attn_bank``, files
+``attn_bank_grt_*.lib``), and only the ECO, final and GDS stages read the routed bank's views.
+The default is the routed bank's views throughout, since a tree balanced on an estimate of the
+bank's clock leaves the banks' registers off the spine's by the estimate's error.
 ``NUM_CORES`` (default 4) sets the threads of each run. ``check-floorplan-<level>`` runs
 ``scripts/check_floorplan.tcl`` on the placed database.
 

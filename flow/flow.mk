@@ -98,15 +98,28 @@ $(BUILD_ROOT)/attn_bank/6_final.gds:
 # From the clock tree on, the top reads the routed bank's views. A tree balanced on the views
 # of the bank's own tree stage put the banks' registers 11 to 33 ps after the spine's once the
 # bank was routed, since its routed clock is slower than the estimate.
-cts-bukhara_attn: place-bukhara_attn views-attn_bank
-	$(call stage,bukhara_attn,cts) BANK_VIEWS=final
-	SIGNOFF_MODE=shift $(call stage,bukhara_attn,shift_hold) BANK_VIEWS=final
+# TOP_TREE_VIEWS = grt builds the top's tree and routes on the views of the bank's global routes
+# instead, so that the top can start while the bank is in detailed routing. The ECO, final and
+# GDS stages read the routed bank's views either way.
+TOP_TREE_VIEWS ?= final
+
+.PHONY: views-grt-attn_bank views-final-attn_bank
+views-grt-attn_bank: grt-attn_bank
+	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=SS
+	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=TT
+	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=FF
+
+views-final-attn_bank: views-attn_bank
+
+cts-bukhara_attn: place-bukhara_attn views-$(TOP_TREE_VIEWS)-attn_bank
+	$(call stage,bukhara_attn,cts) BANK_VIEWS=$(TOP_TREE_VIEWS)
+	SIGNOFF_MODE=shift $(call stage,bukhara_attn,shift_hold) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
 grt-bukhara_attn: cts-bukhara_attn
-	$(call stage,bukhara_attn,grt) BANK_VIEWS=final
+	$(call stage,bukhara_attn,grt) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
-route-bukhara_attn: grt-bukhara_attn
-	$(call stage,bukhara_attn,droute) BANK_VIEWS=final
+route-bukhara_attn: grt-bukhara_attn views-attn_bank
+	$(call stage,bukhara_attn,droute) BANK_VIEWS=$(TOP_TREE_VIEWS)
 	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
 	$(call stage,bukhara_attn,final) BANK_VIEWS=final
 

@@ -69,8 +69,16 @@ export HOLD_MARGIN   = 12
 
 # ROUTING
 # With a quarter of each layer kept free, global routing kept 49 edges of overflow (M4) after
-# 50 extra iterations; with a fifth it converged after 21.
-export ROUTING_ADJUSTMENT = 0.20
+# 50 extra iterations, and with a fifth it converged after 21. Once the repair round had added
+# its buffers, a fifth kept 65 edges (M4 40) in the fill pin band at the east edge after 50,
+# and 0.15 converged in 9 minutes on the same round with 390 more delay cells.
+export ROUTING_ADJUSTMENT = 0.15
+# Hold repair at global route reads the global routes' parasitics. On placement estimates it
+# put 390 delay cells on the macros' inputs and on fill_data, and after routing setup fell to
+# -157.7 ps through two of them on fill_data[83].
+export HOLD_PARASITICS    = global_routing
+# A repair round takes about an hour here (setup 20 minutes, hold 30, a new global route 10).
+export GRT_REPAIR_ROUNDS  = 1
 # Margins on the slew and capacitance limits at global route, in percent
 export SLEW_MARGIN        = 25
 export CAP_MARGIN         = 15

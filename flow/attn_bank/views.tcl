@@ -15,13 +15,32 @@ proc set_driving_cell {args} {
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
 }
 
-# The views of the routed bank, from its extracted parasitics, and its abstract
-load_stage 6_final.odb
-set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+# The views of the routed bank, from its extracted parasitics, and its abstract. VIEW_STAGE=grt
+# writes early views from the global routes instead, so that the top's tree can start while
+# the bank is in detailed routing.
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} { set stage $::env(VIEW_STAGE) }
+if {$stage eq "final"} {
+  load_stage 6_final.odb
+  set_propagated_clock [all_clocks]
+  read_spef $build/6_final.spef
+} elseif {$stage eq "grt"} {
+  load_stage 5_1_grt.odb
+  set_propagated_clock [all_clocks]
+
+  # The database keeps the route guides but not the routes that the estimates need, so the
+  # bank is routed again. Overflow is allowed here, since the view is an estimate.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_adjustments
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  error "VIEW_STAGE must be final or grt"
+}
 
 # VIEWS
 # The names differ from the placed abstract's, which the top's floorplan reads meanwhile.
-write_timing_model -library_name attn_bank_final_$corner -cell_name attn_bank $build/attn_bank_final_$corner.lib
-write_block_abstract $build/attn_bank_final.lef
+write_timing_model -library_name attn_bank_${stage}_$corner -cell_name attn_bank $build/attn_bank_${stage}_$corner.lib
+write_block_abstract $build/attn_bank_$stage.lef
 report_clock_latency -digits 1

@@ -17,9 +17,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # BANK VIEWS
-# BANK_VIEWS = place takes the abstract of the placed bank, and final the views of the routed
-# bank. The two abstracts are the same. Each gives one Liberty view per corner, and
-# HARDENED_LIBS is the slow one.
+# BANK_VIEWS = place takes the abstract of the placed bank, grt the early views of the bank's
+# global routes, and final the views of the routed bank. The abstracts are the same. Each
+# gives one Liberty view per corner, and HARDENED_LIBS is the slow one.
 BANK_VIEWS ?= place
 BANK_DIR    = $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank
 ifeq ($(BANK_VIEWS),final)
@@ -27,13 +27,18 @@ export HARDENED_LEFS    = $(BANK_DIR)/attn_bank_final.lef
 export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_final_SS.lib
 export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_final_TT.lib
 export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_final_FF.lib
+else ifeq ($(BANK_VIEWS),grt)
+export HARDENED_LEFS    = $(BANK_DIR)/attn_bank_grt.lef
+export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank_grt_SS.lib
+export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_grt_TT.lib
+export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_grt_FF.lib
 else ifeq ($(BANK_VIEWS),place)
 export HARDENED_LEFS    = $(BANK_DIR)/attn_bank.lef
 export HARDENED_LIBS_SS = $(BANK_DIR)/attn_bank.lib
 export HARDENED_LIBS_TT = $(BANK_DIR)/attn_bank_place_TT.lib
 export HARDENED_LIBS_FF = $(BANK_DIR)/attn_bank_place_FF.lib
 else
-$(error BANK_VIEWS must be place or final)
+$(error BANK_VIEWS must be place, grt or final)
 endif
 export HARDENED_LIBS = $(HARDENED_LIBS_SS)
 export HARDENED_GDS  = $(BANK_DIR)/6_final.gds
@@ -98,6 +103,8 @@ export CAP_MARGIN         = 15
 # M6 at x 260 to 300 um beside the staging macros, and no convergence in 36; with none kept free
 # on M5 to M7, 13 after five and none after 13. M6 and M7 are 5 to 7% used over the die.
 export UPPER_LAYER_ADJUSTMENT = M5-M7 0.0
+# Hold repair at global route reads the global routes' parasitics.
+export HOLD_PARASITICS    = global_routing
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
 # estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
 export ROUTE_SLACK_LIMIT  = 60

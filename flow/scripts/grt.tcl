@@ -63,18 +63,29 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# Legalizing the hold buffers of the first round cost the lanes 120 ps of setup, so a third
-# round repairs what the second one moved.
+# Legalizing the hold buffers of the first round cost the lanes 120 ps of setup, so by default
+# a third round repairs what the second one moved. Each round routes the whole design again:
+# after the bank's first round the incremental router ran for 78 minutes on the nets that the
+# legalizer had moved without finishing, where a new global route of the bank takes about ten.
 set rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] ? $::env(GRT_REPAIR_ROUNDS) : 3}]
+if {$::env(HOLD_PARASITICS) ni {global_routing placement}} {
+  error "HOLD_PARASITICS must be global_routing or placement"
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  if {$::env(HOLD_PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+  }
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $delay_cells
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
+  if {[catch {global_route -congestion_iterations $iterations \
+        -congestion_report_file $reports/congestion_repair_$round.rpt -verbose} message]} {
+    save_stage 5_1_grt_failed.odb
+    error "global route after repair round $round: $message"
+  }
   estimate_parasitics -global_routing
   report_corner_slack $reports/grt_slack_$round.txt
   puts "repair round $round"
