@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level (run 13): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels were routed to GDS in run 13 and signed off in every mode and corner in run 14, which left setup, hold, slew, IR drop and one supply short open. Run 15 changed the floorplan, power grid and clock tree of both levels for those misses (the bank's port registers and scan pins, both power grids, the bank abstract's outline, the APB clock in shift) and has taken both levels through the clock tree again; they have not been routed with these changes yet, so the sign-off figures below are still run 14's, on run 13's databases. Gate-level simulation, structure and crossings now pass on those databases. `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8` unless a row names run 15 (commit `c684116`); each names its run.
+**Status: not signed off.** Both levels were routed to GDS in run 13 and signed off in every mode and corner in run 14, which left setup, hold, slew, IR drop and one supply short open. Run 15 changed the floorplan, power grid and clock tree of both levels for those misses, and global routing then converged at neither level. Run 16 found the causes in the congestion maps and changed the flow (soft blockages over the bank's macro channels, placement by wire length in the bank, M5 to M7 kept open at the top, a new global route after each repair round). Both levels were rebuilt from synthesis on it: the first global route now converges at both levels, and the top's repair rounds end at -29.9 ps of setup on its scan-in paths, with a hold miss of -46.2 ps at FF that the last round's new route brought in. The bank's repair round leaves -77.4 ps of setup in the lane multiplier, so neither level has been routed in detail on this flow, and the sign-off figures below are still run 14's, on run 13's databases. `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`, except rows that name run 15 (commit `c684116`) or run 16 (commit `a4acc7f`); each names its run.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -22,17 +22,18 @@ The picture shows the routed top level (run 13): the four bank partitions, mirro
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
 | BIST run length | under 40,000 cycles | 5,185 | bench mbist |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 14 (own check) |
-| Bank utilization | 54% of die area | 51.7% after placement, 55% of the core after routing (226.0 x 138.8 um) | 10, 13 |
+| Bank utilization | 54% of die area | 52.0% after placement (run 16), 55% of the core after routing (226.0 x 138.8 um, run 13) | 16, 13 |
 | Channels between banks | at most 12 um | 10.8 um | 11 |
-| SLVT share | at most 35% | bank 28.7%, top 27.4% on the final databases | 13 |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,451 to 1,452 | 10, 09 |
+| SLVT share | at most 35% | bank 28.7%, top 27.4% on the final databases (run 13); 29.5% and 27.9% after placement (run 16) | 13, 16 |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,452 to 1,453 | 16 |
 | Port register skew | as the port budgets allow | bank 15.8 ps, top 4.4 ps at SS | 13 |
 | Macro clock lead | about 50 ps ahead of the registers | bank macros 6.1 to 50.5 ps ahead, staging macros 45.3 and 59.6 ps ahead at SS | 13, 11 |
 | Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS (run 14); top 11.84% VDD, 12.60% VSS on run 13's top with the banks' power, and 1.39% / 1.31% with run 15's grid on a scratch copy of it (not yet routed) | 14, 15 |
 | Macro path setup slack | 60 ps with BIST and scan | bank worst 401.0 ps over 13 macros, top worst 525.7 ps over the 2 staging macros (SS, sign-off SPEF) | 14 (own check) |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps before detailed routing | bank: converges before repair; after one repair round 65 edges of overflow with a fifth kept free, none with 0.15 and hold repaired on placement estimates, setup -77.4 ps at SS in the lane multiplier; top: converges, setup -29.9 ps at SS on scan-in paths, hold -46.2 ps at FF at a staging macro's inputs after the third round's new route, on early bank views | 16 |
 | Flat timing | reported in every mode at SS and FF | setup -146.2 ps at SS in func and mbist (56 endpoints, scan_in into the south banks' first scan flops), met in shift; hold -6.2 ps at FF in func and mbist (18 endpoints), -220.3 ps at SS and -124.4 ps at FF in shift (APB inputs) | 14 (own check) |
 | Cells | about 26,000 per bank, 16,000 spine | bank 37,091 and spine 44,624 after routing, about 193,000 in all | 13 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; lines 98.9%, branches 97.8%; mutants 30 of 30 and 19 of 20, one survivor | 3094a6a |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; lines 98.9%, branches 97.8%; mutants 30 of 30 and 20 of 20 | 16 |
 
 ## What is closed and what is open
 
@@ -41,20 +42,19 @@ Closed:
 - Specification, interface and design review (doc/).
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`.
-- Self-checking testbench, 12 runs, passing under `signoff`, with coverage above 90% and mutants. Gate-level simulation passes on the synthesized and routed netlists of both levels (run 15).
+- Self-checking testbench, 12 runs, passing under `signoff`, with coverage above 90% and every mutant caught (run 16). Gate-level simulation passes on the synthesized and routed netlists of both levels (run 15).
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner.
 - Both levels routed to GDS once (run 13), with 2 router violations left in the bank and none at the top, no antenna violation.
 - The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop and the bump feed points, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
 
 Open (each listed in signoff/pending with its figure):
 
-- Routing with run 15's changes. The bank's part_ registers now sit at its pins, its scan pins at the middle of the die, both power grids are denser and the bank abstract covers its outline. Both levels were taken through the clock tree, but global routing did not converge with these changes at either level (run 15): the top converges with run 13's grid and not with the denser ones, and the bank failed in every variant with timing-driven placement.
+- Routing on the current flow. The first global route converges at both levels (run 16), but the bank's repair round ends at -77.4 ps of setup in the lane multiplier, past the 60 ps at which detailed routing starts, and the top's tree has only been built on early views of the bank. Neither level has been routed in detail with run 15's and run 16's changes.
 - Setup and hold on the routed levels (run 14): bank -37.9 ps setup and -6.9 ps hold; top -111.4 ps setup on its scan-in paths and -217.8 ps hold in shift at its APB inputs, for which run 15 changed the clock tree.
 - The ECO stage: its repair now runs on the routed database, but the detailed route of a change of 1,159 cells did not converge (run 15), so it is left off.
 - Static IR drop: the top's grid read 11.8% once the banks' power was counted; run 15's grid reads 1.39% on a scratch copy of run 13's top and is not yet routed. The bank read 0.815% against 0.5% and its strap pitch is halved since.
 - The top's `signoff run` of run 14 did not finish (drc, levels, record), no run has recorded its figures yet, and `make signoff` has not been run from a clean checkout.
 - The bank's macros lead their registers by 6.1 to 50.5 ps, not about 50 ps.
-- One mutant survivor that the ports cannot show (run 05).
 - Cell counts above the plan's estimates: bank 37,091 against 26,000 and spine 44,624 against 16,000, of which the eight merge lanes are about 31,000.
 
 ## Tools
@@ -72,6 +72,7 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make synth-attn_bank place-attn_bank` | the bank through placement in build/attn_bank |
 | `make synth-bukhara_attn place-bukhara_attn` | the top through placement in build/bukhara_attn (needs the bank abstract) |
 | `make cts-<level> grt-<level> route-<level> gds-<level>` | clock tree, global route, detailed route with ECO and final stage, and GDS of a level |
+| `make cts-bukhara_attn TOP_TREE_VIEWS=grt` | the top's tree and routes on early views of the bank's global route, so that the top can start before the bank is routed |
 | `make views-attn_bank` | the routed bank's LEF and its Liberty view at SS, TT and FF, each in a session of its own |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on each, then the own checks; build/signoff/summary holds every verdict |
 | `make signoff-attn_bank signoff-bukhara_attn` | `signoff run` on one level (the top's with the routed bank's views, abstract and GDS) |
