@@ -345,17 +345,27 @@ reached all 4,826 scan flops from one buffer at 45 ns slew. ``grt.tcl`` therefor
 analysis as the constraints are read, lifts them, repairs design rules at placement estimates,
 which builds the buffer trees of those nets, and sets the constants again before routing.
 
-``grt.tcl`` routes the bank globally on M2 to M5 with the platform's capacity reduction of 25% on
-every layer, and the clock nets on M4 and M5 only (``CLOCK_MIN_LAYER``): the tree was built
+``grt.tcl`` routes the bank globally on M2 to M5 with 15% of every layer kept free
+(``ROUTING_ADJUSTMENT``; a fifth converged before repair and kept 65 edges of overflow after it,
+run 16), and the clock nets on M4 and M5 only (``CLOCK_MIN_LAYER``): the tree was built
 against M5 estimates, and on M2 and M3 the router's detours moved the clock arrivals by up to
 100 ps. The top routes on M2 to M7, its clock on M4 to M7. At the top the merge's north-south wires
 pass the staging macros in the 14 um channel beside their pins and on M5 to M7 above them, and
 with a quarter of every layer kept free the global router left about 1,000 edges of overflow
-there and stopped converging. The top therefore keeps a tenth of M5 to M7 free
-(``UPPER_LAYER_ADJUSTMENT``), which left 55 edges after two extra iterations in a trial on the
-same placement. A 64 um spine with a 20 um channel, tried on the same netlist, still left 796. Global routing must finish without overflow, and the stage stops otherwise, after
-saving ``5_1_grt_failed.odb`` and the congestion report. Design rules are repaired on the global routes, then setup and hold twice at both corners,
-each round followed by legalization and an incremental route of the nets that moved. The stage fails unless the worst setup slack at SS
+there and stopped converging. With the denser grid of run 15 the top keeps nothing free on M5
+to M7 (``UPPER_LAYER_ADJUSTMENT``), which are 5 to 7% used over the die. A 64 um spine with a
+20 um channel, tried on an earlier netlist, still left 796 edges. Global routing must finish
+without overflow, and the stage stops otherwise, after saving ``5_1_grt_failed.odb`` and the
+congestion report.
+
+Design rules are repaired on the global routes first, with an incremental route of the nets
+that moved. Setup and hold at both corners are then repaired in ``GRT_REPAIR_ROUNDS`` rounds
+(three at the top, one in the bank), each followed by legalization and a new global route of
+the whole design, since the incremental router did not finish on the bank's moved nets. Hold is
+repaired on global-route estimates (``HOLD_PARASITICS``). A new route also routes the clock nets
+again, which once moved a staging macro's clock by enough to break hold at FF, so a last hold
+repair on the final routes follows, with an incremental route that keeps the clock nets. The
+stage fails unless the worst setup slack at SS
 and the worst hold slack at FF are both within 60 ps of zero, about 5% of the period (``ROUTE_SLACK_LIMIT``), because
 detailed routing (``droute.tcl``) takes most of the flow's time.
 

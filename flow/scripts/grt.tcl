@@ -91,6 +91,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "repair round $round"
   puts [exec cat $reports/grt_slack_$round.txt]
 }
+
+# FINAL HOLD REPAIR
+# A new global route also routes the clock nets again: at the top the third round's route gave
+# a staging macro's clock buffer net a detour, and hold at FF fell to -46.2 ps on its inputs.
+# A last hold repair on the final routes therefore follows, with an incremental route that
+# leaves the clock nets as they are.
+estimate_parasitics -global_routing
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final_hold.rpt
 save_stage 5_1_grt.odb
 
 estimate_parasitics -global_routing
