@@ -212,8 +212,13 @@ The macro's own clock buffer took 100 ps, so the new route had given its net a l
 A new global route also routes the clock nets again, and so it can move the clock arrivals that
 the hold repair of the same round relied on. This is a weakness of the flow as it stands: the
 last round should keep the clock nets' routes, or end with a hold repair on the final routes.
-The top's global-route database keeps this miss, which lies within the 60 ps limit of the
-stage, and was not routed in detail.
+The stage now ends with a hold repair on the final routes and an incremental route that keeps
+the clock nets. The top's global route was run again from the same tree database on that flow
+(commit ``317f190``, six threads). Rounds 1 to 3 gave the same figures as above, and the last
+hold repair then took hold at FF from -46.2 ps (276 endpoints) to -15.0 ps (total -52.6 ps)
+with 3 buffers. It stopped with RSZ-0064 on ``u_result/read_pointer[6]``, behind ``res_ready``,
+so the hold miss at the top's global route is not closed. Setup stays at -29.9 ps at SS. The
+top was not routed in detail.
 
 Not run
 -------

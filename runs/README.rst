@@ -171,7 +171,7 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - rebuilt from synthesis; global routing with repair rounds
      - bank -77.4 (repair), top -29.9 (global route)
      - bank -1,373.2 (repair), top -253.4
-     - bank +12.0 (repair), top -46.2 (FF)
+     - bank +12.0 (repair), top -46.2, then -15.0 after the last hold repair (FF)
      - bank 0 before repair, 65 after it at a fifth kept free; top 0
      - not run
      - 31,370 and 150,562 die

@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level (run 13): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels were routed to GDS in run 13 and signed off in every mode and corner in run 14, which left setup, hold, slew, IR drop and one supply short open. Run 15 changed the floorplan, power grid and clock tree of both levels for those misses, and global routing then converged at neither level. Run 16 found the causes in the congestion maps and changed the flow (soft blockages over the bank's macro channels, placement by wire length in the bank, M5 to M7 kept open at the top, a new global route after each repair round). Both levels were rebuilt from synthesis on it: the first global route now converges at both levels, and the top's repair rounds end at -29.9 ps of setup on its scan-in paths, with a hold miss of -46.2 ps at FF that the last round's new route brought in. The bank's repair round leaves -77.4 ps of setup in the lane multiplier, so neither level has been routed in detail on this flow, and the sign-off figures below are still run 14's, on run 13's databases. `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`, except rows that name run 15 (commit `c684116`) or run 16 (commit `a4acc7f`); each names its run.
+**Status: not signed off.** Both levels were routed to GDS in run 13 and signed off in every mode and corner in run 14, which left setup, hold, slew, IR drop and one supply short open. Run 15 changed the floorplan, power grid and clock tree of both levels for those misses, and global routing then converged at neither level. Run 16 found the causes in the congestion maps and changed the flow (soft blockages over the bank's macro channels, placement by wire length in the bank, M5 to M7 kept open at the top, a new global route after each repair round). Both levels were rebuilt from synthesis on it: the first global route now converges at both levels, and the top's repair rounds end at -29.9 ps of setup on its scan-in paths, with a hold miss at FF that the last round's new route brought in (-46.2 ps, -15.0 ps after a last hold repair). The bank's repair round leaves -77.4 ps of setup in the lane multiplier, so neither level has been routed in detail on this flow, and the sign-off figures below are still run 14's, on run 13's databases. `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`, except rows that name run 15 (commit `c684116`) or run 16 (commits `a4acc7f` and `317f190`); each names its run.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -30,7 +30,7 @@ The picture shows the routed top level (run 13): the four bank partitions, mirro
 | Macro clock lead | about 50 ps ahead of the registers | bank macros 6.1 to 50.5 ps ahead, staging macros 45.3 and 59.6 ps ahead at SS | 13, 11 |
 | Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS (run 14); top 11.84% VDD, 12.60% VSS on run 13's top with the banks' power, and 1.39% / 1.31% with run 15's grid on a scratch copy of it (not yet routed) | 14, 15 |
 | Macro path setup slack | 60 ps with BIST and scan | bank worst 401.0 ps over 13 macros, top worst 525.7 ps over the 2 staging macros (SS, sign-off SPEF) | 14 (own check) |
-| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps before detailed routing | bank: converges before repair; after one repair round 65 edges of overflow with a fifth kept free, none with 0.15 and hold repaired on placement estimates, setup -77.4 ps at SS in the lane multiplier; top: converges, setup -29.9 ps at SS on scan-in paths, hold -46.2 ps at FF at a staging macro's inputs after the third round's new route, on early bank views | 16 |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps before detailed routing | bank: converges before repair; after one repair round 65 edges of overflow with a fifth kept free, none with 0.15 and hold repaired on placement estimates, setup -77.4 ps at SS in the lane multiplier; top: converges, setup -29.9 ps at SS on scan-in paths, hold -46.2 ps at FF at a staging macro's inputs after the third round's new route and -15.0 ps after a last hold repair on the final routes, on early bank views | 16 |
 | Flat timing | reported in every mode at SS and FF | setup -146.2 ps at SS in func and mbist (56 endpoints, scan_in into the south banks' first scan flops), met in shift; hold -6.2 ps at FF in func and mbist (18 endpoints), -220.3 ps at SS and -124.4 ps at FF in shift (APB inputs) | 14 (own check) |
 | Cells | about 26,000 per bank, 16,000 spine | bank 37,091 and spine 44,624 after routing, about 193,000 in all | 13 |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; lines 98.9%, branches 97.8%; mutants 30 of 30 and 20 of 20 | 16 |
