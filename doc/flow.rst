@@ -367,8 +367,14 @@ again, which once moved a staging macro's clock by enough to break hold at FF, s
 repair on the final routes follows, with an incremental route that keeps the clock nets. The
 stage fails unless the worst setup slack at SS and the worst hold slack at FF are both within
 ``ROUTE_SLACK_LIMIT`` of zero, because detailed routing (``droute.tcl``) takes most of the
-flow's time. The top keeps 60 ps, about 5% of the period. The bank allows 120 ps, so that its
-first full pass is routed with the setup miss that its global route still leaves (run 17).
+flow's time. The top keeps 60 ps, about 5% of the period. The bank allows 170 ps, so that its
+first full pass is routed with the setup miss that its global route still leaves (-159.4 ps
+with the lane select copies, run 17).
+
+Detailed routing stops after ``DROUTE_END_ITERATION`` iterations, 64 unless a level sets it.
+Both levels set seven for the first full pass, since neither finished in run 17 (the top after
+nine iterations in 3.5 hours, the bank after fourteen in four). The router's remaining markers
+then go into the GDS and stand as sign-off misses.
 
 After detailed routing, ``eco.tcl`` renames the nets named like an instance, since the SPEF
 reader takes such a net's nodes for the instance's pins and drops its parasitics, and extracts

@@ -83,10 +83,14 @@ export GRT_REPAIR_ROUNDS  = 1
 export SLEW_MARGIN        = 25
 export CAP_MARGIN         = 15
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
-# estimates. The bank's lane multiplier ends its repair round at -84.5 ps and the fill inputs
-# at -108.1 ps (run 17), and the first full pass routes it with that miss, which stays listed,
-# so the limit here is 120 ps where the top keeps 60.
-export ROUTE_SLACK_LIMIT  = 120
+# estimates. With the lane select copies the stage ends at -159.4 ps behind the fill's column
+# select (run 17), and the first full pass routes it with that miss, which stays listed, so
+# the limit here is 170 ps where the top keeps 60.
+export ROUTE_SLACK_LIMIT  = 170
+# The first full pass stops detailed routing after seven iterations, about three and a half
+# hours here, and lists the router's remaining markers. Run 17 was still at 2,076 after seven
+# and 628 after fourteen.
+export DROUTE_END_ITERATION = 7
 # The ECO stage's repair runs on the routed database, but on run 13's bank its 1,159 new cells
 # left 14,089 violations after the router's first pass, so the stage only renames the nets for
 # extraction and keeps the routed database until the change is small enough to route.

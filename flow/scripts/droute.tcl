@@ -12,6 +12,11 @@ set_routing_adjustments
 # to repair. The check still runs after detailed routing.
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD_DIR)/maze.log -verbose 1
+set end_iteration 64
+if {[info exists ::env(DROUTE_END_ITERATION)]} {
+  set end_iteration $::env(DROUTE_END_ITERATION)
+}
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD_DIR)/maze.log \
+  -droute_end_iter $end_iteration -verbose 1
 save_stage 5_2_route.odb
 check_antennas -report_file $reports/antennas.txt
