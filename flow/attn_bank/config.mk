@@ -28,6 +28,10 @@ export SYNTH_ARGS              = -noabc
 
 # FLOORPLAN
 export TARGET_UTILIZATION = 54
+# Outline height, fixed at the height that the top's floorplan was built on (runs 16 and 17).
+# From the area alone, the lane select copies gave 137.97 um, which moved every pin of the
+# mirrored south banks by 0.81 um at the top.
+export BANK_HEIGHT        = 138.78
 export CELL_GROWTH        = 1.35
 export TREE_RESERVE       = 5
 export CORE_MARGIN        = 1.08

@@ -76,6 +76,16 @@ set planned_area [expr {($macro_area + $cell_area * $::env(CELL_GROWTH)) / ($::e
 set acc_gap $::env(ACC_GAP)
 set minimum_height [expr {max($query_height, 2 * $acc_height + $acc_gap, 2 * $latent_height + $channel) + 2 * $margin}]
 set die_height [snap [expr {max($planned_area / $die_width, $minimum_height)}] $row_height]
+
+# The outline is fixed once the top is floorplanned around it. The south banks are mirrored
+# north to south, so a bank that grows or shrinks by a row moves every one of their pins at the top.
+if {[info exists ::env(BANK_HEIGHT)] && $::env(BANK_HEIGHT) ne ""} {
+  if {$::env(BANK_HEIGHT) < $minimum_height} {
+    error "BANK_HEIGHT $::env(BANK_HEIGHT) um is below the macros' $minimum_height um"
+  }
+  puts [format "outline height %.3f um from the area, %.3f um fixed" $die_height $::env(BANK_HEIGHT)]
+  set die_height $::env(BANK_HEIGHT)
+}
 puts [format "macros %.0f um2, synthesized cells %.0f um2, growth %.2f, outline %.3f x %.3f um" \
   $macro_area $cell_area $::env(CELL_GROWTH) $die_width $die_height]
 
