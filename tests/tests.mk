@@ -25,11 +25,14 @@ merge-latency:
 
 # FOUR-STATE RESET
 # The netlists use LVT and SLVT cells as well, but the platform models only RVT. The models are
-# renamed per threshold voltage into the build folder, since the function is the same.
+# renamed per threshold voltage into the build folder, since the function is the same. Flop
+# outputs get 20 ps, as for the scan shift. With zero-delay outputs the routed levels gave 127
+# of the 130 result beats, as from a race between the clock trees' buffers and the data, and
+# with the delay all 130 (run 18).
 RESET_NETLISTS = $(BUILD_ROOT)/bukhara_attn/1_2_yosys.v $(BUILD_ROOT)/attn_bank/1_2_yosys.v
 RESET_BANK_RTL = $(filter-out rtl/bukhara_attn.sv rtl/spine_%.sv, $(TEST_RTL))
 RESET_SOURCES  = tests/reset_x/reset_x_tb.sv tb/bench_fault_pkg.sv
-RESET_LIBRARY  = $(TEST_MACROS) $(TEST_CELLS)/asap7sc7p5t_*.v $(TEST_BUILD)/reset_x/cells/*.v
+RESET_LIBRARY  = $(TEST_MACROS) $(TEST_BUILD)/reset_x/cells/*.v
 
 # One simulation, passing only on its own PASS line
 reset_log = $(TEST_BUILD)/reset_x/$(1)_$(2).log
@@ -44,8 +47,9 @@ reset-x:
 	test -f $(BUILD_ROOT)/attn_bank/1_2_yosys.v || { echo "no bank netlist, run make synth-attn_bank"; false; }
 	mkdir -p $(TEST_BUILD)/reset_x/cells
 	for file in $(TEST_CELLS)/asap7sc7p5t_*.v; do \
-	  for vt in L SL; do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(TEST_BUILD)/reset_x/cells/$$(basename $$file .v)_$$vt.v; \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' \
+	      -e 's/buf (Q, int_fwire_IQ);/buf #0.02 (Q, int_fwire_IQ);/' $$file > $(TEST_BUILD)/reset_x/cells/$$(basename $$file .v)_$$vt.v; \
 	  done; \
 	done
 
