@@ -371,10 +371,10 @@ flow's time. The top keeps 60 ps, about 5% of the period. The bank allows 170 ps
 first full pass is routed with the setup miss that its global route still leaves (-159.4 ps
 with the lane select copies, run 17).
 
-Detailed routing stops after ``DROUTE_END_ITERATION`` iterations, 64 unless a level sets it.
-Both levels set seven for the first full pass, since neither finished in run 17 (the top after
-nine iterations in 3.5 hours, the bank after fourteen in four). The router's remaining markers
-then go into the GDS and stand as sign-off misses.
+Detailed routing ends with the iteration numbered ``DROUTE_END_ITERATION``, 64 unless a level
+sets it. Both levels set 7 (eight iterations) for the first full pass, since neither finished in
+run 17 (the top after nine iterations in 3.5 hours, the bank after fourteen in four). The
+router's remaining markers then go into the GDS and stand as sign-off misses.
 
 After detailed routing, ``eco.tcl`` renames the nets named like an instance, since the SPEF
 reader takes such a net's nodes for the instance's pins and drops its parasitics, and extracts

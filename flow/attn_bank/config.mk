@@ -91,9 +91,8 @@ export CAP_MARGIN         = 15
 # select (run 17), and the first full pass routes it with that miss, which stays listed, so
 # the limit here is 170 ps where the top keeps 60.
 export ROUTE_SLACK_LIMIT  = 170
-# The first full pass stops detailed routing after seven iterations, about three and a half
-# hours here, and lists the router's remaining markers. Run 17 was still at 2,076 after seven
-# and 628 after fourteen.
+# The first full pass ends detailed routing with the iteration numbered 7, the eighth, and lists
+# the router's remaining markers. That took 2 hours 5 minutes at nine threads and left 455 (run 18).
 export DROUTE_END_ITERATION = 7
 # The ECO stage's repair runs on the routed database, but on run 13's bank its 1,159 new cells
 # left 14,089 violations after the router's first pass, so the stage only renames the nets for

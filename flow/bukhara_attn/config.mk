@@ -108,9 +108,9 @@ export HOLD_PARASITICS    = global_routing
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
 # estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
 export ROUTE_SLACK_LIMIT  = 60
-# The first full pass stops detailed routing after seven iterations, about three hours here,
-# and lists the router's remaining markers. Run 17 was at 2,978 after seven and 2,678 after
-# nine, at 5 to 7% fewer in each.
+# The first full pass ends detailed routing with the iteration numbered 7, the eighth, and lists
+# the router's remaining markers. That took 3 hours at six threads and left 2,830, all of them
+# beside the staging macros (run 18).
 export DROUTE_END_ITERATION = 7
 # The ECO stage's repair runs on the routed database, but on run 13's bank its 1,159 new cells
 # left 14,089 violations after the router's first pass, so the stage only renames the nets for
