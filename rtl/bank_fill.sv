@@ -41,9 +41,21 @@ module bank_fill
   logic [2:0] start_column;
   logic [3:0] start_offset;
   logic       last_beat;
+  logic [2:0] next_column;
 
   assign latent_beat = fill_valid && !fill_query;
   assign last_beat = beat_token == 4'd15 && beat_quad == 5'd19;
+
+  always_comb begin
+    next_column = start_column;
+    if (latent_beat) begin
+      if (beat_quad == 5'd19) begin
+        next_column = 3'd0;
+      end else begin
+        next_column = start_column == 3'd0 ? 3'd4 : start_column - 3'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,15 +66,14 @@ module bank_fill
       tile_filled <= 1'b0;
     end else begin
       tile_filled <= latent_beat && last_beat;
+      start_column <= next_column;
       if (latent_beat) begin
         if (beat_quad == 5'd19) begin
           beat_token <= beat_token + 4'd1;
           beat_quad <= 5'd0;
-          start_column <= 3'd0;
           start_offset <= 4'd0;
         end else begin
           beat_quad <= beat_quad + 5'd1;
-          start_column <= start_column == 3'd0 ? 3'd4 : start_column - 3'd1;
           start_offset <= start_offset + 4'(start_column != 3'd0);
         end
       end
@@ -70,22 +81,47 @@ module bank_fill
   end
 
   // COLUMN SELECT
-  logic [4:0]  fill_write;
-  logic [1:0]  fill_word [5];
-  logic [7:0]  fill_address [5];
-  logic [7:0]  lane_address [5];
-  logic [4:0]  lane_read;
+  // The selects are decoded a cycle ahead from next_column into registers at each column, because
+  // start_column decoded in the beat cycle fanned out across all ten latent macros. Each 32-bit half
+  // has its own word select and each macro its own write flag, and keep stops synthesis from merging them.
+  logic [9:0][1:0] word_select;   // column m, half h at 2m + h
+  logic [9:0]      column_write;  // buffer b, column m at 5b + m
+  logic [4:0]      column_carry;
+  logic [9:0]      fill_write;
+  logic [7:0]      fill_address [5];
+  logic [7:0]      lane_address [5];
+  logic [4:0]      lane_read;
+
+  for (genvar column = 0; column < 5; column++) begin : g_column_select
+    logic [2:0] position;
+
+    assign position = 3'(column) >= next_column ? 3'(column) - next_column : 3'(column) + 3'd5 - next_column;
+
+    (* keep = "true" *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_select[2 * column] <= 2'(column);
+        word_select[2 * column + 1] <= 2'(column);
+        column_write[column] <= column != 4;
+        column_write[5 + column] <= column != 4;
+        column_carry[column] <= 1'b0;
+      end else begin
+        word_select[2 * column] <= position[1:0];
+        word_select[2 * column + 1] <= position[1:0];
+        column_write[column] <= position != 3'd4;
+        column_write[5 + column] <= position != 3'd4;
+        column_carry[column] <= 3'(column) < next_column;
+      end
+    end
+  end
 
   // second rotary word, LANES = 8 only
   assign lane_read = issue_column_a | (LANES == 8 ? issue_column_b : 5'd0);
+  assign fill_write = column_write & {10{latent_beat}};
 
   always_comb begin
     for (int column = 0; column < 5; column++) begin
-      logic [2:0] position;
-      position = 3'(column) >= start_column ? 3'(column) - start_column : 3'(column) + 3'd5 - start_column;
-      fill_write[column] = latent_beat && position != 3'd4;
-      fill_word[column] = position[1:0];
-      fill_address[column] = {beat_token, start_offset + 4'(3'(column) < start_column)};
+      fill_address[column] = {beat_token, start_offset + 4'(column_carry[column])};
       lane_address[column] = {issue_token, (LANES == 4 || issue_column_a[column]) ? issue_offset_a : issue_offset_b};
     end
   end
@@ -98,9 +134,9 @@ module bank_fill
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
         for (int column = 0; column < 5; column++) begin
-          latent_ce[5 * buffer + column] <= (fill_write[column] && fill_buffer == buffer[0])
+          latent_ce[5 * buffer + column] <= (fill_write[5 * buffer + column] && fill_buffer == buffer[0])
                                             || (issue_valid && issue_buffer == buffer[0] && lane_read[column]);
-          latent_we[5 * buffer + column] <= fill_write[column] && fill_buffer == buffer[0];
+          latent_we[5 * buffer + column] <= fill_write[5 * buffer + column] && fill_buffer == buffer[0];
         end
       end
     end
@@ -109,7 +145,7 @@ module bank_fill
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       for (int column = 0; column < 5; column++) begin
-        latent_address[8 * (5 * buffer + column) +: 8] <= (fill_write[column] && fill_buffer == buffer[0])
+        latent_address[8 * (5 * buffer + column) +: 8] <= (fill_write[5 * buffer + column] && fill_buffer == buffer[0])
                                                           ? fill_address[column] : lane_address[column];
       end
     end
@@ -126,7 +162,9 @@ module bank_fill
 
   always_ff @(posedge write_clock) begin
     for (int column = 0; column < 5; column++) begin
-      latent_wdata[64 * column +: 64] <= fill_data[64 * fill_word[column] +: 64];
+      for (int half = 0; half < 2; half++) begin
+        latent_wdata[64 * column + 32 * half +: 32] <= fill_data[64 * word_select[2 * column + half] + 32 * half +: 32];
+      end
     end
   end
 
