@@ -146,8 +146,11 @@ module bank_lanes
     for (int column = 0; column < 5; column++) begin
       word_b = word_b | (word[column] & {64{column_b[4][column]}});
     end
+  end
 
-    for (int lane = 0; lane < LANES; lane++) begin
+  // One block per lane, since Icarus takes no variable index into the packed lane_column_a
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_word_a
+    always_comb begin
       word_a[lane] = '0;
       for (int column = 0; column < 5; column++) begin
         word_a[lane] = word_a[lane] | (word[column] & {64{lane_column_a[lane][column]}});
