@@ -186,3 +186,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - top 2,678 after 9 iterations, bank 628 after 14 (both stopped)
      - 
      - bank 40,577 after the tree stage with the lane select copies
+   * - 18
+     - both
+     - detailed routing (eight iterations), fill, GDS, sign-off in every mode and corner, own checks
+     - bank -158.0 (func), -428.9 (mbist); top -127.7; flat -254.1
+     - bank -11,791 (flow report); top -322
+     - bank +6.6 (FF); top -47.6 (SS), -40.5 (FF); flat -72.1
+     - 0 at both global routes
+     - router: bank 455, top 2,830; deck: bank 27, top 621
+     - 31,187 (bank, 137.97 um tall) and 150,572 die
+     - 37,912 and 46,036 placed

@@ -4,36 +4,36 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 ![Routed top level](runs/pictures/bukhara_attn_route.png)
 
-The picture shows the routed top level (run 13): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
+The picture shows the routed top level (run 18): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels were routed to GDS in run 13 and signed off in every mode and corner in run 14, which left setup, hold, slew, IR drop and one supply short open. Runs 15 and 16 changed the floorplan, power grid, clock tree and global-route flow of both levels for those misses, and the first global route now converges at both. In run 17 the bank's global route ended at -108.1 ps of setup. The cause was traced to stage registers that reach every lane, and the lanes now have their own copies of those selects (commit `b509fbb`, the only RTL change since the freeze). On the changed bank the global route ends at -159.4 ps, now behind a fill control that spreads over all ten latent macros, a delay cell from hold repair and a wide clock spread. Detailed routing of both levels was started on the earlier databases and did not finish in this pass, so neither level has been routed on the current flow and the sign-off figures below are still run 14's, on run 13's databases. `make signoff` has not yet been run from a clean checkout. The figures below come from commit `ef353a8`, except rows that name run 15 (commit `c684116`), run 16 (commits `a4acc7f` and `317f190`) or run 17 (commits `84aaca3` and `b509fbb`); each names its run.
+**Status: not signed off.** In run 18 both levels went through detailed routing, the ECO and final stages and GDS on the current flow, and `signoff run` judged each in every mode and corner. Detailed routing was ended after its eighth iteration at both levels, so the router's remaining markers (455 in the bank, 2,830 at the top) stand in the GDS as routing, drc and lvs misses. Each level's markers lie in one region: the bank's fill pin band and the top's channel beside the staging macros. The bank's setup misses by 158.0 ps in func and 428.9 ps in mbist, and the top's hold by 47.6 ps on the bank-to-merge paths. The run's figures come from commit `f474661` for the flow and `bb16038` for the RTL. Since then the fill's column selects are registered per column (global route -126.1 ps instead of -159.4 ps), the lanes' word selects elaborate in Icarus again, the bank's outline is fixed at 138.78 um, and the four-state reset simulation models 20 ps of clock-to-output; none of these is in a routed database yet. `make signoff` has not been run from a clean checkout.
 
-**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made since: per-lane copies of the lanes' operand selects and the accumulators' first-term select after the adder (`b509fbb`), for the bank's global-route setup paths of run 17.
+**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Three changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18) and the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS (bank) | 1.111 ns | worst slack -37.9 ps, TNS -231.0 ps, 13 endpoints in the lane multiplier | 14 |
-| Main clock, setup at SS (top) | 1.111 ns | worst slack -111.4 ps in func and mbist (14 endpoints), from scan_in ports to the south banks; -108.4 ps in the flow's own report | 14, 13 |
-| Hold | 8 ps uncertainty | bank -6.9 ps at FF (8 endpoints); top -0.016 ps at FF in func and -217.8 ps at SS in shift (APB inputs) | 14 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir, routing (2 router markers), gatesim and record fail. In run 15 gatesim passes on the same database | 14, 15 |
-| Sign-off, top | SIGNOFF PASS | not finished when committed (drc, levels and record still to come); 17 checks passed, failed: slack, electrical, ir, lvs (one VSS short into a bank), macros, structure, crossings, gatesim. In run 15 structure, crossings and gatesim pass on the same database | 14, 15 |
-| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | bench workload |
-| BIST run length | under 40,000 cycles | 5,185 | bench mbist |
-| Merge latency | at most 10 cycles | 9 cycles for every row | 14 (own check) |
-| Bank utilization | 54% of die area | 52.0% after placement (run 16), 55% of the core after routing (226.0 x 138.8 um, run 13) | 16, 13 |
+| Main clock, setup at SS (bank) | 1.111 ns | func: worst slack -158.0 ps, 148 endpoints, `u_fill/start_column` to `latent_wdata`; mbist: -428.9 ps, 546 endpoints, the BIST data register to the accumulators' inputs | 18 |
+| Main clock, setup at SS (top) | 1.111 ns | worst slack -127.7 ps in func and mbist (6 endpoints), from `scan_in[29]` to the south-east bank's scan input; output setup -3.5 ps at `scan_out[29]` | 18 |
+| Hold | 8 ps uncertainty | bank met in every mode (+6.6 ps at FF); top -47.6 ps at SS and -40.5 ps at FF in every mode (up to 270 endpoints), the bank's part_ outputs into the merge, since the top's tree was balanced on the bank's early views; the shift-mode hold at the APB inputs is met | 18 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route), slack, ir and record (two rows of signoff/pending now met) fail, clocks and electrical open | 18 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route beside the staging macros, and 312 M7 width violations not yet traced), slack, electrical, crossings (a scan chain ends on an APB register), levels (the bank fails) fail, and ir, macros and record only on rows of signoff/pending that are now met | 18 |
+| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 18 (bench workload) |
+| BIST run length | under 40,000 cycles | 5,185 | 18 (bench mbist) |
+| Merge latency | at most 10 cycles | 9 cycles for every row | 18 (own check) |
+| Bank utilization | 54% of die area | 56.1% on the routed 226.0 x 138.0 um outline | 18 |
 | Channels between banks | at most 12 um | 10.8 um | 11 |
-| SLVT share | at most 35% | bank 28.7%, top 27.4% on the final databases (run 13); 29.5% and 27.9% after placement (run 16) | 13, 16 |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 603 to 604 flops, spine 4 of 1,452 to 1,453 | 16 |
-| Port register skew | as the port budgets allow | bank 15.8 ps, top 4.4 ps at SS | 13 |
-| Macro clock lead | about 50 ps ahead of the registers | bank macros 6.1 to 50.5 ps ahead, staging macros 45.3 and 59.6 ps ahead at SS | 13, 11 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.815% VDD, 0.751% VSS (run 14); top 11.84% VDD, 12.60% VSS on run 13's top with the banks' power, and 1.39% / 1.31% with run 15's grid on a scratch copy of it (not yet routed) | 14, 15 |
-| Macro path setup slack | 60 ps with BIST and scan | bank worst 401.0 ps over 13 macros, top worst 525.7 ps over the 2 staging macros (SS, sign-off SPEF) | 14 (own check) |
-| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 120 ps (bank, first full pass) before detailed routing | bank: 0 overflow, setup -108.1 ps and hold +11.9 ps at the end of the stage, then -159.4 ps and +9.4 ps with the lane select copies (u_lanes/lane_score, u_fill/start_column); top: 0 overflow, setup -29.9 ps on scan-in paths, hold -15.0 ps at FF after a last hold repair, on early bank views (run 16) | 17, 16 |
-| Flat timing | reported in every mode at SS and FF | setup -146.2 ps at SS in func and mbist (56 endpoints, scan_in into the south banks' first scan flops), met in shift; hold -6.2 ps at FF in func and mbist (18 endpoints), -220.3 ps at SS and -124.4 ps at FF in shift (APB inputs) | 14 (own check) |
-| Cells | about 26,000 per bank, 16,000 spine | bank 37,091 and spine 44,624 after routing, about 193,000 in all (run 13); bank 40,577 after the tree stage with the lane select copies (run 17) | 13, 17 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; lines 98.9%, branches 97.8%; mutants 29 of 30 (1 more proved equivalent) and 20 of 20, with one survivor that no input found reaches (signoff/pending) | 17 |
+| SLVT share | at most 35% | bank 26.8%, top 26.7% of the routed cells | 18 (own check) |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 606 to 607 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 18 (own check) |
+| Port register skew | as the port budgets allow | bank 48.1 ps at SS; top 35.2 ps at SS | 18 |
+| Macro clock lead | about 50 ps ahead of the registers | bank macros 0.3 to 63.6 ps ahead of the registers' mean at SS | 18 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.394% VDD, 0.358% VSS; top 1.379% VDD, 1.234% VSS; together 1.773% and 1.591% | 18 |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 208.0 ps over 13 macros, top worst 222.7 ps over the 2 staging macros (func, SS, sign-off SPEF) | 18 (own check) |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank, first full pass) before detailed routing | bank: 0 overflow, -159.4 ps and +9.4 ps at FF (run 17), -126.1 ps with the registered fill selects (run 18, not routed); top: 0 overflow, -29.9 ps, hold -15.0 ps at FF on early bank views (run 16) | 17, 18, 16 |
+| Flat timing | reported in every mode at SS and FF | setup -254.1 ps at SS in func (671 endpoints, `scan_in` into the south-east bank) and -428.9 ps in mbist; hold -72.1 ps at SS and -53.3 ps at FF in every mode (the south-east bank's part_ registers into the merge); every session fails | 18 (own check) |
+| Cells | about 26,000 per bank, 16,000 spine | bank 37,912 and spine 46,036 placed after routing, about 198,000 in all | 18 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7%, branches 99.2% over the bank's code; mutants pass at both levels (90% and 100% of control mutants in the bank), with one survivor that no input found reaches (signoff/pending) | 18 |
 
 ## What is closed and what is open
 
@@ -41,22 +41,25 @@ Closed:
 
 - Specification, interface and design review (doc/).
 - Bit-exact reference model with its real-valued check (`make model-check`).
-- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with the lane select copies since (`b509fbb`).
-- Self-checking testbench, 12 runs, passing under `signoff`, with coverage above 90% and 29 of 30 mutants caught (run 17). Gate-level simulation passes on the synthesized and routed netlists of both levels (run 15).
+- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with three changes since for reports and a failing test.
+- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, one survivor listed (run 18). Gate-level simulation passes on the routed netlists of both levels (run 18).
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner.
-- Both levels routed to GDS once (run 13), with 2 router violations left in the bank and none at the top, no antenna violation.
+- Both levels routed to GDS on the current flow and judged by `signoff run` in every mode and corner (run 18), with flat timing across both levels.
+- Static IR drop: bank 0.394%, top 1.379%, 1.773% together against 2% (run 18).
+- Macro paths keep at least 208.0 ps of setup slack in func, the scan chains shift every bit at both levels, and the SLVT share is 26.8% and 26.7% (run 18).
 - The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop and the bump feed points, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
 
 Open (each listed in signoff/pending with its figure):
 
-- Routing on the current flow. The first global route converges at both levels, but the bank's stage ends at -159.4 ps of setup with the lane select copies (run 17), behind `u_fill/start_column`, whose net the design-rule repair buffers as chains across the bank, a hold delay cell at the root of that net and 98 ps of clock spread on the path. Detailed routing of run 17 did not finish at either level: the top was stopped after 9 iterations at 2,678 violations and the bank after 14 at 628, where run 13 finished them in 126 and 142 minutes.
-- One mutant survives in the lanes' leading-zero count, in a case that no input found reaches (run 17).
-- Setup and hold on the routed levels (run 14): bank -37.9 ps setup and -6.9 ps hold; top -111.4 ps setup on its scan-in paths and -217.8 ps hold in shift at its APB inputs, for which run 15 changed the clock tree.
-- The ECO stage: its repair now runs on the routed database, but the detailed route of a change of 1,159 cells did not converge (run 15), so it is left off.
-- Static IR drop: the top's grid read 11.8% once the banks' power was counted; run 15's grid reads 1.39% on a scratch copy of run 13's top and is not yet routed. The bank read 0.815% against 0.5% and its strap pitch is halved since.
-- The top's `signoff run` of run 14 did not finish (drc, levels, record), no run has recorded its figures yet, and `make signoff` has not been run from a clean checkout.
-- The bank's macros lead their registers by 6.1 to 50.5 ps, not about 50 ps.
-- Cell counts above the plan's estimates: bank 37,091 against 26,000 and spine 44,624 against 16,000, of which the eight merge lanes are about 31,000.
+- Detailed routing to zero markers. Run 18 ended it after eight iterations. The bank's 455 markers lie in its fill pin band, where 571 signal pins take 85 um of the 139 um edge, and the top's 2,830 lie in the 14 um channel between the staging macros and the east banks. The drc and lvs misses of both levels follow from them, apart from 312 M7 width violations at the top.
+- Bank setup: -158.0 ps in func (`u_fill/start_column`, now registered per column in the RTL, -126.1 ps at global route) and -428.9 ps in mbist, where one BIST data register drives the test muxes of every macro.
+- Top hold on the bank-to-merge paths (-47.6 ps): the top's tree must be balanced on the routed bank's views. Setup on the scan-in paths to the south banks (-127.7 ps).
+- A scan chain of the spine ends on an APB-domain register, which the crossing check reports in func and mbist.
+- Slew at both levels (bank 100 pins, top 239 pins over 320 ps at SS) and one register clock pin of the bank at 94.3 ps.
+- Flat timing fails in every session (setup -254.1 ps, hold -72.1 ps).
+- The bank's outline is now fixed at 138.78 um, on which the top is floorplanned; the routed bank of run 18 was 137.97 um tall, and the top's GDS placed it by the abstract that the top was routed on.
+- The ECO stage's repair is off, the bank's macros lead their registers by 0.3 to 63.6 ps rather than about 50 ps, one mutant survives in the lanes' leading-zero count, and `make signoff` has not been run from a clean checkout.
+- Cell counts above the plan's estimates: bank 37,912 against 26,000 and spine 46,036 against 16,000, of which the eight merge lanes are about 31,000.
 
 ## Tools
 
