@@ -71,7 +71,10 @@ export BANK_MESH_PITCH  = 2.7
 # SCAN
 export SCAN_CHAINS    = 4
 export SCAN_PORT_EDGE = north
-export SCAN_NO_END    = *capture*
+# No chain ends on a synchronizer's first stage, nor in the APB block: func and mbist time
+# scan_out against clk, and a chain that ended on u_apb/write_desc_error_bit (apb_clk) made
+# an unlisted crossing (run 18).
+export SCAN_NO_END    = *capture* u_apb/*
 
 # PLACEMENT
 export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
