@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level (run 18): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** In run 18 both levels went through detailed routing, the ECO and final stages and GDS on the current flow, and `signoff run` judged each in every mode and corner. Detailed routing was ended after its eighth iteration at both levels, so the router's remaining markers (455 in the bank, 2,830 at the top) stand in the GDS as routing, drc and lvs misses. Each level's markers lie in one region: the bank's fill pin band and the top's channel beside the staging macros. The bank's setup misses by 158.0 ps in func and 428.9 ps in mbist, and the top's hold by 47.6 ps on the bank-to-merge paths. The run's figures come from commit `f474661` for the flow and `bb16038` for the RTL. Since then the fill's column selects are registered per column (global route -126.1 ps instead of -159.4 ps), the lanes' word selects elaborate in Icarus again, the bank's outline is fixed at 138.78 um, and the four-state reset simulation models 20 ps of clock-to-output; none of these is in a routed database yet. `make signoff` has not been run from a clean checkout.
+**Status: not signed off.** In run 18 both levels went through detailed routing, the ECO and final stages and GDS on the current flow, and `signoff run` judged each in every mode and corner. Detailed routing was ended after its eighth iteration at both levels, so the router's remaining markers (455 in the bank, 2,830 at the top) stand in the GDS as routing, drc and lvs misses. Each level's markers lie in one region: the bank's fill pin band and the top's channel beside the staging macros. The bank's setup misses by 158.0 ps in func and 428.9 ps in mbist, and the top's hold by 47.6 ps on the bank-to-merge paths. The run's figures come from commit `f474661` for the flow and `bb16038` for the RTL. Since then the fill's column selects are registered per column (global route -126.1 ps instead of -159.4 ps), the lanes' word selects elaborate in Icarus again, the bank's outline is fixed at 138.78 um, no scan chain of the spine ends in the APB block, and the four-state reset simulation models 20 ps of clock-to-output; none of these is in a routed database yet. `make signoff` has not been run from a clean checkout.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Three changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18) and the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate).
 
@@ -54,7 +54,7 @@ Open (each listed in signoff/pending with its figure):
 - Detailed routing to zero markers. Run 18 ended it after eight iterations. The bank's 455 markers lie in its fill pin band, where 571 signal pins take 85 um of the 139 um edge, and the top's 2,830 lie in the 14 um channel between the staging macros and the east banks. The drc and lvs misses of both levels follow from them, apart from 312 M7 width violations at the top.
 - Bank setup: -158.0 ps in func (`u_fill/start_column`, now registered per column in the RTL, -126.1 ps at global route) and -428.9 ps in mbist, where one BIST data register drives the test muxes of every macro.
 - Top hold on the bank-to-merge paths (-47.6 ps): the top's tree must be balanced on the routed bank's views. Setup on the scan-in paths to the south banks (-127.7 ps).
-- A scan chain of the spine ends on an APB-domain register, which the crossing check reports in func and mbist.
+- A scan chain of the spine ended on an APB-domain register in run 18, which the crossing check reports in func and mbist. The stitching now ends no chain in the APB block, which a placement confirms, but it is not yet routed.
 - Slew at both levels (bank 100 pins, top 239 pins over 320 ps at SS) and one register clock pin of the bank at 94.3 ps.
 - Flat timing fails in every session (setup -254.1 ps, hold -72.1 ps).
 - The bank's outline is now fixed at 138.78 um, on which the top is floorplanned; the routed bank of run 18 was 137.97 um tall, and the top's GDS placed it by the abstract that the top was routed on.
