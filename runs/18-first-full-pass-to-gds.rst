@@ -142,8 +142,8 @@ The run took 77 minutes at twelve jobs, and drc ended last, at 4,170 s. Failed i
      - 2,830 router markers and 743 shorts, such as ``stage_rdata[368]`` to
        ``stage_rdata[372]`` at (274.4, 103.6) um in the staging channel; lvs 116 shorts; drc 621
        violations in 312 of the 1,560 windows: 309 of M4 to M7 and V4 to V6 spacing in the
-       staging channel, and 312 of M7.W.2 (M7 wider than 640 nm, such as (287.25, 72.91) um),
-       which are not yet traced
+       staging channel, and 312 of M7.W.2 (M7 wider than 640 nm, such as (287.25, 72.91) um)
+       on the grid's M7 straps, which are 1.088 um wide
    * - electrical
      - 239 pins over the 320 ps slew limit at SS, worst 0.82 ns at ``u_stage1/_1005_/A2`` in
        the staging channel; one or two pins over the capacitance limit (48.8 fF at
@@ -248,7 +248,8 @@ Next work
 - BIST data in the bank: one register (``u_bist/u_engine/op_data``) drives the test muxes of all
   thirteen macros; it needs a copy near each macro group, as the fill selects now have.
 - The top's tree on the routed bank's views, and the spine's chains ended on clk-domain flops.
-- The 312 M7 width violations of the top's grid.
+- The top grid's M7 straps must be at most 0.64 um wide, and the top's drop (1.379% of its
+  1.5%) judged again with them.
 
 Not run or not finished
 -----------------------

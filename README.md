@@ -18,7 +18,7 @@ The picture shows the routed top level (run 18): the four bank partitions, mirro
 | Main clock, setup at SS (top) | 1.111 ns | worst slack -127.7 ps in func and mbist (6 endpoints), from `scan_in[29]` to the south-east bank's scan input; output setup -3.5 ps at `scan_out[29]` | 18 |
 | Hold | 8 ps uncertainty | bank met in every mode (+6.6 ps at FF); top -47.6 ps at SS and -40.5 ps at FF in every mode (up to 270 endpoints), the bank's part_ outputs into the merge, since the top's tree was balanced on the bank's early views; the shift-mode hold at the APB inputs is met | 18 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route), slack, ir and record (two rows of signoff/pending now met) fail, clocks and electrical open | 18 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route beside the staging macros, and 312 M7 width violations not yet traced), slack, electrical, crossings (a scan chain ends on an APB register), levels (the bank fails) fail, and ir, macros and record only on rows of signoff/pending that are now met | 18 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route beside the staging macros, and 312 M7 width violations on the grid's 1.088 um M7 straps), slack, electrical, crossings (a scan chain ends on an APB register), levels (the bank fails) fail, and ir, macros and record only on rows of signoff/pending that are now met | 18 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 18 (bench workload) |
 | BIST run length | under 40,000 cycles | 5,185 | 18 (bench mbist) |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 18 (own check) |
@@ -51,7 +51,7 @@ Closed:
 
 Open (each listed in signoff/pending with its figure):
 
-- Detailed routing to zero markers. Run 18 ended it after eight iterations. The bank's 455 markers lie in its fill pin band, where 571 signal pins take 85 um of the 139 um edge, and the top's 2,830 lie in the 14 um channel between the staging macros and the east banks. The drc and lvs misses of both levels follow from them, apart from 312 M7 width violations at the top.
+- Detailed routing to zero markers. Run 18 ended it after eight iterations. The bank's 455 markers lie in its fill pin band, where 571 signal pins take 85 um of the 139 um edge, and the top's 2,830 lie in the 14 um channel between the staging macros and the east banks. The drc and lvs misses of both levels follow from them, apart from 312 M7 width violations at the top, where the grid's M7 straps are 1.088 um wide against a 0.64 um maximum.
 - Bank setup: -158.0 ps in func (`u_fill/start_column`, now registered per column in the RTL, -126.1 ps at global route) and -428.9 ps in mbist, where one BIST data register drives the test muxes of every macro.
 - Top hold on the bank-to-merge paths (-47.6 ps): the top's tree must be balanced on the routed bank's views. Setup on the scan-in paths to the south banks (-127.7 ps).
 - A scan chain of the spine ended on an APB-domain register in run 18, which the crossing check reports in func and mbist. The stitching now ends no chain in the APB block, which a placement confirms, but it is not yet routed.
