@@ -177,6 +177,10 @@ The first synthesis of the bank RTL gives 47,183 cells and 5,926 um2 (5,641 um2 
 synthesis buffers are removed), well above the planned 26,000 cells and 4,000 um2. The outline
 is then 212.0 x 167.4 um instead of about 210 x 140.
 
+Once the top is floorplanned around the bank, the bank's height is fixed (``BANK_HEIGHT``,
+138.78 um). The south banks are mirrored north to south, so a bank one row shorter would move
+every pin of theirs against the top's routes. The floorplan stops if the macros need more.
+
 Bank pins
 ---------
 
