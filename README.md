@@ -17,8 +17,8 @@ The picture shows the routed top level (run 18): the four bank partitions, mirro
 | Main clock, setup at SS (bank) | 1.111 ns | func: worst slack -158.0 ps, 148 endpoints, `u_fill/start_column` to `latent_wdata`; mbist: -428.9 ps, 546 endpoints, the BIST data register to the accumulators' inputs | 18 |
 | Main clock, setup at SS (top) | 1.111 ns | worst slack -127.7 ps in func and mbist (6 endpoints), from `scan_in[29]` to the south-east bank's scan input; output setup -3.5 ps at `scan_out[29]` | 18 |
 | Hold | 8 ps uncertainty | bank met in every mode (+6.6 ps at FF); top -47.6 ps at SS and -40.5 ps at FF in every mode (up to 270 endpoints), the bank's part_ outputs into the merge, since the top's tree was balanced on the bank's early views; the shift-mode hold at the APB inputs is met | 18 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route), slack, ir and record (two rows of signoff/pending now met) fail, clocks and electrical open | 18 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route beside the staging macros, and 312 M7 width violations on the grid's 1.088 um M7 straps), slack, electrical, crossings (a scan chain ends on an APB register), levels (the bank fails) fail, and ir, macros and record only on rows of signoff/pending that are now met | 18 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route) and slack fail, ir and record fail only on rows of signoff/pending that are now met and removed, clocks and electrical are open | 18 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route beside the staging macros, and 312 M7 width violations on the grid's 1.088 um M7 straps), slack, electrical, crossings (a scan chain ends on an APB register), levels (the bank fails) fail, and ir, macros and record fail only on rows of signoff/pending that are now met and removed | 18 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 18 (bench workload) |
 | BIST run length | under 40,000 cycles | 5,185 | 18 (bench mbist) |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 18 (own check) |
