@@ -332,7 +332,7 @@ module attn_bank
   logic [12:0]  bist_ce;
   logic         bist_we;
   logic [7:0]   bist_address;
-  logic [255:0] bist_wdata;
+  logic [12:0][1:0] bist_pattern;
 
   bank_bist u_bist (
     .clk          (clk),
@@ -343,7 +343,7 @@ module attn_bank
     .mem_ce       (bist_ce),
     .mem_we       (bist_we),
     .mem_addr     (bist_address),
-    .mem_wdata    (bist_wdata),
+    .mem_pattern  (bist_pattern),
     .latent_rdata (latent_rdata),
     .query_rdata  (query_rdata),
     .acc_rdata    (acc_rdata)
@@ -361,7 +361,7 @@ module attn_bank
     .bist_ce    (bist_ce[0]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[0]}}),
     .rdata      (latent_rdata[63:0])
   );
 
@@ -375,7 +375,7 @@ module attn_bank
     .bist_ce    (bist_ce[1]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[1]}}),
     .rdata      (latent_rdata[127:64])
   );
 
@@ -389,7 +389,7 @@ module attn_bank
     .bist_ce    (bist_ce[2]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[2]}}),
     .rdata      (latent_rdata[191:128])
   );
 
@@ -403,7 +403,7 @@ module attn_bank
     .bist_ce    (bist_ce[3]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[3]}}),
     .rdata      (latent_rdata[255:192])
   );
 
@@ -417,7 +417,7 @@ module attn_bank
     .bist_ce    (bist_ce[4]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[4]}}),
     .rdata      (latent_rdata[319:256])
   );
 
@@ -431,7 +431,7 @@ module attn_bank
     .bist_ce    (bist_ce[5]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[5]}}),
     .rdata      (latent_rdata[383:320])
   );
 
@@ -445,7 +445,7 @@ module attn_bank
     .bist_ce    (bist_ce[6]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[6]}}),
     .rdata      (latent_rdata[447:384])
   );
 
@@ -459,7 +459,7 @@ module attn_bank
     .bist_ce    (bist_ce[7]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[7]}}),
     .rdata      (latent_rdata[511:448])
   );
 
@@ -473,7 +473,7 @@ module attn_bank
     .bist_ce    (bist_ce[8]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[8]}}),
     .rdata      (latent_rdata[575:512])
   );
 
@@ -487,7 +487,7 @@ module attn_bank
     .bist_ce    (bist_ce[9]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[63:0]),
+    .bist_wdata ({32{bist_pattern[9]}}),
     .rdata      (latent_rdata[639:576])
   );
 
@@ -502,7 +502,7 @@ module attn_bank
     .bist_ce    (bist_ce[10]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
-    .bist_wdata (bist_wdata[127:0]),
+    .bist_wdata ({64{bist_pattern[10]}}),
     .rdata      (query_rdata)
   );
 
@@ -517,7 +517,7 @@ module attn_bank
     .bist_ce    (bist_ce[11]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address[5:0]),
-    .bist_wdata (bist_wdata),
+    .bist_wdata ({128{bist_pattern[11]}}),
     .rdata      (acc_rdata[255:0])
   );
 
@@ -531,7 +531,7 @@ module attn_bank
     .bist_ce    (bist_ce[12]),
     .bist_we    (bist_we),
     .bist_addr  (bist_address[5:0]),
-    .bist_wdata (bist_wdata),
+    .bist_wdata ({128{bist_pattern[12]}}),
     .rdata      (acc_rdata[511:256])
   );
 

@@ -8,7 +8,7 @@ module bank_bist (
   output logic [12:0]  mem_ce,
   output logic         mem_we,
   output logic [7:0]   mem_addr,
-  output logic [255:0] mem_wdata,
+  output logic [12:0][1:0] mem_pattern,  // data pattern per macro, in fail order
   input  logic [639:0] latent_rdata,
   input  logic [127:0] query_rdata,
   input  logic [511:0] acc_rdata
@@ -19,7 +19,6 @@ module bank_bist (
 
   logic       op_ce;
   logic       op_ce_low;
-  logic [1:0] op_data;
   logic       compare_valid;
   logic       compare_valid_low;
   logic [1:0] compare_data;
@@ -27,8 +26,9 @@ module bank_bist (
   logic       update_valid_low;
 
   mbist_engine #(
-    .ADDR_BITS (8),
-    .LOW_BITS  (6)
+    .ADDR_BITS   (8),
+    .LOW_BITS    (6),
+    .DATA_COPIES (13)
   ) u_engine (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -38,7 +38,7 @@ module bank_bist (
     .op_ce_low         (op_ce_low),
     .op_we             (mem_we),
     .op_addr           (mem_addr),
-    .op_data           (op_data),
+    .op_data           (mem_pattern),
     .compare_valid     (compare_valid),
     .compare_valid_low (compare_valid_low),
     .compare_data      (compare_data),
@@ -48,7 +48,6 @@ module bank_bist (
 
   // MACRO INPUTS
   assign mem_ce = {op_ce_low, op_ce_low, {11{op_ce}}};
-  assign mem_wdata = {128{op_data}};
 
   // BYTE COMPARE
   // Only an XOR and an 8-input OR follow the macro access, so the read data needs no register of its own.

@@ -1,7 +1,8 @@
 // March C- sequencer with solid and checkerboard backgrounds, shared by the bank and spine BIST.
 module mbist_engine #(
   parameter int ADDR_BITS = 8,
-  parameter int LOW_BITS = 6                    // depth of the smaller macros, as address bits
+  parameter int LOW_BITS = 6,                   // depth of the smaller macros, as address bits
+  parameter int DATA_COPIES = 1                 // one data register per macro group
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -13,7 +14,7 @@ module mbist_engine #(
   output logic                 op_ce_low,       // op_ce for macros of 2**LOW_BITS words
   output logic                 op_we,
   output logic [ADDR_BITS-1:0] op_addr,
-  output logic [1:0]           op_data,         // bit pattern: [0] even bits, [1] odd bits
+  output logic [DATA_COPIES-1:0][1:0] op_data, // bit pattern: [0] even bits, [1] odd bits
 
   // READ DATA CHECK
   output logic                 compare_valid,   // read data of the macros is on rd_out
@@ -98,16 +99,29 @@ module mbist_engine #(
       op_ce_low <= 1'b0;
       op_we <= 1'b0;
       op_addr <= '0;
-      op_data <= 2'b00;
       op_last <= 1'b0;
     end else begin
       op_ce <= running && !start;
       op_ce_low <= running && !start && low_range;
       op_we <= is_write;
       op_addr <= addr;
-      op_data[0] <= value ^ (checkerboard && addr[0]);
-      op_data[1] <= value ^ (checkerboard && !addr[0]);
       op_last <= running && !start && sequence_end;
+    end
+  end
+
+  // DATA REGISTER COPIES
+  // One data register fed every macro's test mux, over 600 loads per bit across the bank, and
+  // missed setup by 429 ps at SS. Each copy is placed beside its own macros, and keep stops
+  // synthesis from merging the copies.
+  for (genvar copy = 0; copy < DATA_COPIES; copy++) begin : g_data
+    (* keep = "true" *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        op_data[copy] <= 2'b00;
+      end else begin
+        op_data[copy][0] <= value ^ (checkerboard && addr[0]);
+        op_data[copy][1] <= value ^ (checkerboard && !addr[0]);
+      end
     end
   end
 
@@ -128,7 +142,7 @@ module mbist_engine #(
     end else begin
       compare_valid <= op_ce && !op_we;
       compare_valid_low <= op_ce_low && !op_we;
-      compare_data <= op_data;
+      compare_data <= op_data[0];
       compare_last <= op_last && !start;
       update_valid <= compare_valid;
       update_valid_low <= compare_valid_low;
