@@ -41,6 +41,7 @@ export PIN_BAND           = 20
 export PIN_START          = 43.5
 export PIN_PITCH          = 0.096
 export PART_PIN_PITCH     = 0.192
+export FILL_PIN_PITCH     = 0.144
 export MACRO_ROW_HALO     = 2
 export TAP_DISTANCE       = 25
 export M5_STRAP_PITCH     = 2.7

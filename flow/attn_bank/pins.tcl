@@ -44,11 +44,19 @@ if {[llength $ordered] != $port_count} {
 }
 
 # PLACEMENT ON M4
-# The part_ pins take every other track. Their 256 registers, inverters and port buffers sit
-# beside them, and on every track they overflowed the global router there.
+# The part_ pins take every fourth track. Their 256 registers, inverters and port buffers sit
+# beside them, and on every other track they overflowed the global router there. The fill_data
+# pins take every third: at every other track, 371 of the 455 markers left by detailed routing
+# lay among their port registers (run 18).
 set y [expr {$::env(PIN_START) + 0.012}]
 foreach name $ordered {
-  set pitch [expr {[string match part_data* $name] ? $::env(PART_PIN_PITCH) : $::env(PIN_PITCH)}]
+  if {[string match part_data* $name]} {
+    set pitch $::env(PART_PIN_PITCH)
+  } elseif {[string match fill_data* $name]} {
+    set pitch $::env(FILL_PIN_PITCH)
+  } else {
+    set pitch $::env(PIN_PITCH)
+  }
   place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size {0.240 0.024} -force_to_die_boundary
   set y [expr {$y + $pitch}]
 }

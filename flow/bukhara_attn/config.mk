@@ -54,9 +54,12 @@ export SYNTH_ARGS              = -noabc
 
 # FLOORPLAN
 export CORE_MARGIN    = 2.16
-export SPINE_WIDTH    = 58
+# The staging macros' pins face a channel of MACRO_CHANNEL toward the east banks. Their 256
+# read data pins stand on every M4 track over 12.3 um at one end of each macro, and at 14 um
+# all 2,830 markers left by detailed routing lay in that channel beside them (run 18).
+export SPINE_WIDTH    = 64.8
 export BANK_CHANNEL   = 10.8
-export MACRO_CHANNEL  = 14.04
+export MACRO_CHANNEL  = 20.52
 export STAGE_OFFSET   = 1.08
 export PIN_PITCH      = 0.192
 export MACRO_ROW_HALO = 2

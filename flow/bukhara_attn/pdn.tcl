@@ -17,7 +17,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch $mesh -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.128 -pitch $mesh -offset 1.0
+# M7 is at most 0.64 um wide, so its straps come at twice the pitch of M6's.
+add_pdn_stripe -grid core -layer M7 -width 0.64 -spacing 0.128 -pitch [expr {$mesh / 2.0}] -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.325 -pitch $::env(UPPER_MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.325 -pitch $::env(UPPER_MESH_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -31,15 +32,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # BANKS
 # Each bank brings VDD and VSS as M5 straps and draws about 80 mW. The IR analysis feeds each
 # strap at its middle, so the M6 pairs lie symmetric about the bank's horizontal centre line,
-# one pair across the middle, and the mirrored banks meet the same pattern. M6 is twice and M7
-# four times as dense as the spine's, and few top signals cross a bank.
+# one pair across the middle, and the mirrored banks meet the same pattern. M6 is eight and
+# M7 four times as dense as the spine's, and few top signals cross a bank.
 set bank_pitch $::env(BANK_MESH_PITCH)
 set bank_master [[ord::get_db] findMaster attn_bank]
 set bank_height [expr {[$bank_master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set bank_offset [expr {fmod($bank_height / 2.0 - (0.576 + 0.096) / 2.0, $bank_pitch)}]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells attn_bank -halo {0 0 0 0}
 add_pdn_stripe -grid banks -layer M6 -width 0.576 -spacing 0.096 -pitch $bank_pitch -offset $bank_offset
-add_pdn_stripe -grid banks -layer M7 -width 1.088 -spacing 0.128 -pitch [expr {2 * $bank_pitch}] -offset 1.0
+add_pdn_stripe -grid banks -layer M7 -width 0.64 -spacing 0.128 -pitch $bank_pitch -offset 1.0
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid banks -layers {M7 M8}
