@@ -52,6 +52,7 @@ ci: function ci-bank ci-top
 ci-bank: place-attn_bank
 	$(MAKE) check-floorplan-attn_bank
 	$(MAKE) check-slvt-attn_bank
+	$(MAKE) scan-enable-attn_bank-func scan-enable-attn_bank-mbist
 	$(MAKE) early-attn_bank
 
 ci-top: synth-bukhara_attn
@@ -94,7 +95,7 @@ own-checks: SHIFT_BANK_DB = $(BUILD_ROOT)/attn_bank/6_final.odb
 own-checks: SHIFT_TOP_DB = $(BUILD_ROOT)/bukhara_attn/6_final.odb
 own-checks: RESET_NETLISTS = $(BUILD_ROOT)/bukhara_attn/6_final.v $(BUILD_ROOT)/attn_bank/6_final.v
 own-checks: check-floorplan-attn_bank check-floorplan-bukhara_attn check-slvt-attn_bank check-slvt-bukhara_attn \
-  reset-x merge-latency scan-shift flat-timing macro-paths ir-total
+  reset-x merge-latency scan-shift scan-enable flat-timing macro-paths ir-total
 
 clean:
 	rm -rf $(BUILD_ROOT)/attn_bank $(BUILD_ROOT)/bukhara_attn $(BUILD_ROOT)/signoff $(BUILD_ROOT)/model

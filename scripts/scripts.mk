@@ -1,4 +1,4 @@
-.PHONY: flat-timing macro-paths macro-paths-attn_bank macro-paths-bukhara_attn ir-total
+.PHONY: flat-timing macro-paths macro-paths-attn_bank macro-paths-bukhara_attn ir-total scan-enable
 
 # Every input can be named on make's command line. The defaults are the files of a whole
 # sign-off run of each level. The scripts keep the clocks ideal for a placed netlist when
@@ -65,6 +65,29 @@ macro-paths-bukhara_attn:
 	  BANK_LIB=$(MACRO_BANK_LIB) openroad -no_splash -threads 1 -exit scripts/check_macro_paths.tcl > $(MACRO_BUILD)/bukhara_attn.log 2>&1 \
 	  || { grep '^FAIL' $(MACRO_BUILD)/bukhara_attn.log || tail -5 $(MACRO_BUILD)/bukhara_attn.log; false; }
 	grep 'macro paths of' $(MACRO_BUILD)/bukhara_attn.log
+
+# SCAN ENABLES
+# The top's false path from scan_in outside shift rests on this check, in func and mbist.
+SCAN_ENABLE_BUILD   = $(BUILD_ROOT)/scan_enable
+SCAN_ENABLE_BANK_DB ?= $(BUILD_ROOT)/attn_bank/$(or $(STAGE_DB),3_place.odb)
+SCAN_ENABLE_TOP_DB  ?= $(BUILD_ROOT)/bukhara_attn/$(or $(STAGE_DB),3_place.odb)
+SCAN_ENABLE_CASES   = attn_bank-func attn_bank-mbist bukhara_attn-func bukhara_attn-mbist
+
+scan-enable: $(SCAN_ENABLE_CASES:%=scan-enable-%)
+
+scan-enable-attn_bank-%:
+	mkdir -p $(SCAN_ENABLE_BUILD)
+	FLOW_HOME=$(FLOW_HOME) LEVEL=attn_bank SIGNOFF_MODE=$* DATABASE=$(SCAN_ENABLE_BANK_DB) \
+	  openroad -no_splash -threads 1 -exit scripts/check_scan_enable.tcl > $(SCAN_ENABLE_BUILD)/attn_bank-$*.log 2>&1 \
+	  || { grep '^FAIL' $(SCAN_ENABLE_BUILD)/attn_bank-$*.log || tail -5 $(SCAN_ENABLE_BUILD)/attn_bank-$*.log; false; }
+	grep '^PASS' $(SCAN_ENABLE_BUILD)/attn_bank-$*.log
+
+scan-enable-bukhara_attn-%:
+	mkdir -p $(SCAN_ENABLE_BUILD)
+	FLOW_HOME=$(FLOW_HOME) LEVEL=bukhara_attn SIGNOFF_MODE=$* DATABASE=$(SCAN_ENABLE_TOP_DB) BANK_LIB=$(MACRO_BANK_LIB) \
+	  openroad -no_splash -threads 1 -exit scripts/check_scan_enable.tcl > $(SCAN_ENABLE_BUILD)/bukhara_attn-$*.log 2>&1 \
+	  || { grep '^FAIL' $(SCAN_ENABLE_BUILD)/bukhara_attn-$*.log || tail -5 $(SCAN_ENABLE_BUILD)/bukhara_attn-$*.log; false; }
+	grep '^PASS' $(SCAN_ENABLE_BUILD)/bukhara_attn-$*.log
 
 # TOTAL IR DROP
 ir-total:
