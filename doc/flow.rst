@@ -184,9 +184,10 @@ every pin of theirs against the top's routes. The floorplan stops if the macros 
 Bank pins
 ---------
 
-All 571 signal pins are on the east edge in M4, two tracks apart (0.096 um), and the 256
-``part_data`` pins four tracks apart (0.192 um), from 43.5 um above the south corner up to
-122.9 um. That span faces the center band, since the south macro row (up to
+All 571 signal pins are on the east edge in M4, from 43.5 um above the south corner up to
+135.2 um. The 256 ``part_data`` pins are four tracks apart (0.192 um), the 256 ``fill_data``
+pins three (0.144 um) and the rest two (0.096 um). With the fill pins two tracks apart, 371 of
+the 455 markers that detailed routing left in the bank lay among their port registers (run 18). That span faces the center band, since the south macro row (up to
 43.1 um) blocks M2 and M4 and its pins would have to run north along the pin band first. Because the south banks are mirrored, the south end of every bank
 lies at the die's middle, where the fill broadcast, the drain and the merge meet. The order from
 the south is: ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``part_data``,
@@ -251,7 +252,7 @@ These budgets stand as ``[[timing.port]]`` entries in ``signoff/attn_bank.toml``
 Top floorplan
 -------------
 
-The die is two bank columns around the 58 um spine: 2 x (2.16 + 226.0) + 58 = 514.4 um wide, and
+The die is two bank columns around the 64.8 um spine: 2 x (2.16 + 226.0) + 64.8 = 521.2 um wide, and
 2 x (2.16 + 138.8) + 10.8 = 292.7 um high. The north and south banks are 10.8 um apart (40 rows),
 under the 12 um limit on plain channels. ``u_bank_nw`` is placed R0, ``u_bank_sw`` MX,
 ``u_bank_ne`` MY and ``u_bank_se`` R180, so every bank's pins face the spine and one abstract
@@ -260,12 +261,15 @@ serves all four. The die is larger than the first estimate of 470 x 300 um becau
 The banks' pins lie between 49 and 104 um from the die's middle, above and below it. The merge
 logic belongs there. The staging macros ``u_stage0`` and ``u_stage1`` sit inside that band, from
 1.1 um to 47.9 um above and below the middle line. Each is mirrored (MY), with its pins facing a
-14.04 um channel to the east banks and its back 2.7 um from the west banks, which have no pins
-there. A staging macro beside a west bank's pins would block them on M2 to M4.
+20.5 um channel to the east banks and its back 11.1 um from the west banks, which have no pins
+there. A staging macro beside a west bank's pins would block them on M2 to M4. Each macro's 256
+read data pins stand on every M4 track over 12.3 um at its south end. With a 14 um channel all
+2,830 markers that detailed routing left at the top lay in the channel beside those two groups
+(run 18), so the channel was widened by 6.5 um and the spine with it.
 
 With the staging macros at the middle and a 50 um spine, the spine's rows held the cells at
-77.5% and detailed placement failed (DPL-0036) in the merge. The spine is therefore 58 um wide,
-which brings them to 63% at global placement.
+77.5% and detailed placement failed (DPL-0036) in the merge. At 58 um they were at 63% at global
+placement.
 
 The fill, descriptor, APB and test pins and the clock and reset pins are on the north edge, and
 the result port on the south edge, all in M5 on a 0.192 um pitch centred on the spine.
@@ -425,11 +429,13 @@ pins. The bank's share of the static drop limit is 0.5%. On a 5.4 um pitch the b
 (run 14), nearly all of it in the single-cut via stacks from M5 down to the rails and along the
 rails, under the lanes' clock buffers, so the pitch was halved.
 
-At the top the spine has M5 straps on a 5.4 um pitch, and M6 (0.576 um) and M7 (1.088 um) straps
-on a 21.6 um pitch. The merge's wires cross the spine on M5 to M7, and denser straps there (M5
-every 2.7 um, M6 and M7 every 10.8 um) kept the global router from converging. Over each bank a
-grid of its own adds M6 pairs every 2.7 um and M7 pairs every 5.4 um, which reach the bank's M5
-pins from M6. Few top signals cross a bank, so these layers can be given up there. The M6 pairs lie symmetric about the bank's horizontal centre line, so that the
+At the top the spine has M5 straps on a 5.4 um pitch, M6 straps (0.576 um) on a 21.6 um pitch and
+M7 straps (0.64 um) on a 10.8 um pitch. The merge's wires cross the spine on M5 to M7, and denser
+straps there (M5 every 2.7 um, M6 and M7 of 1.088 um every 10.8 um) kept the global router from
+converging. The deck allows M7 no wider than 0.64 um, and run 18's 1.088 um straps gave 312
+M7.W.2 violations, so M7 now has straps of 0.64 um at half the pitch, with 18% more metal per um.
+Over each bank a grid of its own adds M6 pairs every 2.7 um and M7 pairs every 2.7 um, which
+reach the bank's M5 pins from M6. Few top signals cross a bank, so these layers can be given up there. The M6 pairs lie symmetric about the bank's horizontal centre line, so that the
 mirrored banks meet the same pattern. M8 and M9 carry a mesh of 1.8 um straps with a VDD and a VSS
 strap every 6.25 um. Neither layer carries a signal, and 2 um is the widest strap that the rules
 allow. The top's share of the drop is 1.5%.

@@ -545,7 +545,7 @@ Every bank pin is on the spine-facing edge. The plan puts the pins near the bank
 
 Within a bank, tile buffer 0 forms a row along the north edge and buffer 1 a row along the south edge. The macros are paired so that their pins face a shared channel of at least 14 um that opens toward the center, because a narrower channel holds rows too short for taps. The lanes sit in the center band between the rows. The outer end holds two macro columns, with the query macro on the outer edge and the two accumulators beside it. A gap between the accumulators lets the query macro's channel open inward. Macros stay in R0 and its mirrors, because their pins lie on one vertical edge in M4. A script places them from their LEF sizes, and the outline follows from it. The spine-facing edge is kept free of macros for about 570 pins and the port registers.
 
-The spine is 58 um wide. The fill and descriptor intake and the APB block sit at its north edge, the merge unit and the two staging macros in the middle, and the output stage at the south edge. The plain channels between the north and south banks are at most 12 um wide.
+The spine is 64.8 um wide. The fill and descriptor intake and the APB block sit at its north edge, the merge unit and the two staging macros in the middle, and the output stage at the south edge. The plain channels between the north and south banks are at most 12 um wide.
 
 Banks route on M1 to M5 and have their supply pins on M5. The top routes signals up to M7 and crosses the banks on M6 and M7. M8 and M9 carry the top's power mesh, which is fed at stated bump points rather than at every strap.
 
