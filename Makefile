@@ -68,12 +68,12 @@ SIGNOFF_BANK_VIEWS = -D bank_slow=$(BUILD_ROOT)/attn_bank/attn_bank_final_SS.lib
 SIGNOFF_LOG = $(BUILD_ROOT)/signoff/summary
 
 .PHONY: signoff signoff-attn_bank signoff-bukhara_attn own-checks
+# The testbench runs beside the bank's flow, and the bank's sign-off beside the top's flow.
 signoff:
 	rm -rf $(SIGNOFF_LOG)
 	mkdir -p $(SIGNOFF_LOG)
-	-$(MAKE) function > $(SIGNOFF_LOG)/function.log 2>&1; echo "function $$?" >> $(SIGNOFF_LOG)/steps.txt
-	-$(MAKE) gds-bukhara_attn views-attn_bank > $(SIGNOFF_LOG)/flow.log 2>&1; echo "flow $$?" >> $(SIGNOFF_LOG)/steps.txt
-	-$(MAKE) signoff-attn_bank > $(SIGNOFF_LOG)/attn_bank.log 2>&1; echo "signoff-attn_bank $$?" >> $(SIGNOFF_LOG)/steps.txt
+	-$(MAKE) -k -j 3 signoff-function signoff-bank-step gds-bukhara_attn > $(SIGNOFF_LOG)/flow.log 2>&1; \
+	  echo "flow $$?" >> $(SIGNOFF_LOG)/steps.txt
 	-$(MAKE) signoff-bukhara_attn > $(SIGNOFF_LOG)/bukhara_attn.log 2>&1; echo "signoff-bukhara_attn $$?" >> $(SIGNOFF_LOG)/steps.txt
 	-$(MAKE) -k own-checks > $(SIGNOFF_LOG)/own_checks.log 2>&1; echo "own-checks $$?" >> $(SIGNOFF_LOG)/steps.txt
 	for level in function attn_bank bukhara_attn; do \
@@ -81,6 +81,14 @@ signoff:
 	done | tee $(SIGNOFF_LOG)/verdicts.txt
 	cat $(SIGNOFF_LOG)/steps.txt
 	! grep -v ' 0$$' $(SIGNOFF_LOG)/steps.txt
+
+# Each step writes its verdict to the summary and lets the others go on.
+.PHONY: signoff-function signoff-bank-step
+signoff-function:
+	-$(MAKE) function > $(SIGNOFF_LOG)/function.log 2>&1; echo "function $$?" >> $(SIGNOFF_LOG)/steps.txt
+
+signoff-bank-step: $(BANK)/attn_bank_final.lef $(BANK)/6_final.gds
+	-$(MAKE) signoff-attn_bank > $(SIGNOFF_LOG)/attn_bank.log 2>&1; echo "signoff-attn_bank $$?" >> $(SIGNOFF_LOG)/steps.txt
 
 # A full run records its figures in runs/signoff.csv, which is committed with the run's record.
 signoff-attn_bank:

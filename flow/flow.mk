@@ -20,110 +20,135 @@ synth: synth-attn_bank synth-bukhara_attn
 floorplan: floorplan-attn_bank floorplan-bukhara_attn
 place: place-attn_bank place-bukhara_attn
 
+# Every stage ends in a database or view file, and a file is built again only when the file
+# before it or its own scripts are newer, so that `make` on a top target never repeats a
+# bank stage that it has already built.
+BANK  = $(BUILD_ROOT)/attn_bank
+TOP   = $(BUILD_ROOT)/bukhara_attn
+
+bank_stage = $(PROJECT_ROOT)/flow/attn_bank/$(1).tcl
+top_stage  = $(PROJECT_ROOT)/flow/bukhara_attn/$(1).tcl
+common     = $(PROJECT_ROOT)/flow/scripts/$(1).tcl
+
 # BANK
 .PHONY: synth-attn_bank floorplan-attn_bank place-attn_bank abstract-attn_bank
-synth-attn_bank:
-	$(call orfs,attn_bank) $(PROJECT_ROOT)/$(BUILD_ROOT)/attn_bank/1_2_yosys.v
+synth-attn_bank: $(BANK)/1_2_yosys.v
+floorplan-attn_bank: $(BANK)/2_floorplan.odb
+place-attn_bank: $(BANK)/3_place.odb
+abstract-attn_bank: $(BANK)/attn_bank.lib
 
-floorplan-attn_bank: synth-attn_bank
+$(BANK)/1_2_yosys.v: $(filter-out rtl/bukhara_attn.sv rtl/spine_%.sv, $(wildcard rtl/*.sv)) \
+    constraints/attn_bank.sdc flow/attn_bank/config.mk
+	$(call orfs,attn_bank) $(PROJECT_ROOT)/$(BANK)/1_2_yosys.v
+
+$(BANK)/2_floorplan.odb: $(BANK)/1_2_yosys.v $(call bank_stage,floorplan) $(call bank_stage,pins) \
+    $(call bank_stage,pdn) $(call common,taps) $(call common,scan_swap)
 	$(call stage,attn_bank,floorplan)
 	$(call stage,attn_bank,pins)
 	$(call stage,attn_bank,taps)
 	$(call stage,attn_bank,pdn)
 	$(call stage,attn_bank,scan_swap)
 
-place-attn_bank: floorplan-attn_bank
+$(BANK)/3_place.odb: $(BANK)/2_floorplan.odb $(call common,place) $(call common,scan_stitch)
 	$(call stage,attn_bank,place)
 
-abstract-attn_bank: place-attn_bank
+# The top's floorplan reads the abstract of the placed bank.
+$(BANK)/attn_bank.lib: $(BANK)/3_place.odb $(call bank_stage,abstract)
+	$(call stage,attn_bank,abstract) VIEW_CORNER=TT
+	$(call stage,attn_bank,abstract) VIEW_CORNER=FF
 	$(call stage,attn_bank,abstract)
 
 .PHONY: cts-attn_bank grt-attn_bank route-attn_bank gds-attn_bank views-attn_bank
-cts-attn_bank: place-attn_bank
+cts-attn_bank: $(BANK)/4_cts.odb
+grt-attn_bank: $(BANK)/5_1_grt.odb
+route-attn_bank: $(BANK)/6_final.odb
+gds-attn_bank: $(BANK)/6_final.gds
+views-attn_bank: $(BANK)/attn_bank_final.lef
+
+$(BANK)/4_cts.odb: $(BANK)/3_place.odb $(call bank_stage,cts) $(call common,clock_report)
 	$(call stage,attn_bank,cts)
 
-grt-attn_bank: cts-attn_bank
+$(BANK)/5_1_grt.odb: $(BANK)/4_cts.odb $(call common,grt)
 	$(call stage,attn_bank,grt)
 
 # The ECO stage repairs what the extracted routing still misses, rerouting only changed nets.
-route-attn_bank: grt-attn_bank
+$(BANK)/6_final.odb: $(BANK)/5_1_grt.odb $(call common,droute) $(call common,eco) $(call common,final) \
+    $(call common,extract)
 	$(call stage,attn_bank,droute)
 	$(call stage,attn_bank,eco)
 	$(call stage,attn_bank,final)
 
-gds-attn_bank: route-attn_bank
+$(BANK)/6_final.gds: $(BANK)/6_final.odb $(call common,gds)
 	$(call stage,attn_bank,gds)
 
 # Each corner's view is written in a session of its own, since a session with several
-# corners gives every view the slow corner's clock to output.
-views-attn_bank: route-attn_bank
-	$(call stage,attn_bank,views) VIEW_CORNER=SS
+# corners gives every view the slow corner's clock to output. The abstract comes last, so
+# that its date stands for all four files.
+$(BANK)/attn_bank_final.lef: $(BANK)/6_final.odb $(call bank_stage,views)
 	$(call stage,attn_bank,views) VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_CORNER=FF
+	$(call stage,attn_bank,views) VIEW_CORNER=SS
+
+.PHONY: views-grt-attn_bank views-final-attn_bank
+views-grt-attn_bank: $(BANK)/attn_bank_grt.lef
+views-final-attn_bank: views-attn_bank
+
+$(BANK)/attn_bank_grt.lef: $(BANK)/5_1_grt.odb $(call bank_stage,views)
+	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=TT
+	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=FF
+	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=SS
 
 # TOP
-# The top places the bank's abstract, written from its placed database. The abstract is a file
-# target so that the top's stages rerun neither the bank's flow nor an abstract that is newer
-# than the bank's placement.
-BANK_ABSTRACT = $(BUILD_ROOT)/attn_bank/attn_bank.lib
-
-$(BUILD_ROOT)/attn_bank/3_place.odb:
-	$(MAKE) place-attn_bank
-
-$(BANK_ABSTRACT): $(BUILD_ROOT)/attn_bank/3_place.odb $(PROJECT_ROOT)/flow/attn_bank/abstract.tcl
-	$(call stage,attn_bank,abstract)
-	$(call stage,attn_bank,abstract) VIEW_CORNER=TT
-	$(call stage,attn_bank,abstract) VIEW_CORNER=FF
-
 .PHONY: synth-bukhara_attn floorplan-bukhara_attn place-bukhara_attn
-synth-bukhara_attn:
-	$(call orfs,bukhara_attn) $(PROJECT_ROOT)/$(BUILD_ROOT)/bukhara_attn/1_2_yosys.v
+synth-bukhara_attn: $(TOP)/1_2_yosys.v
+floorplan-bukhara_attn: $(TOP)/2_floorplan.odb
+place-bukhara_attn: $(TOP)/3_place.odb
 
-floorplan-bukhara_attn: synth-bukhara_attn $(BANK_ABSTRACT)
+$(TOP)/1_2_yosys.v: $(wildcard rtl/*.sv) constraints/bukhara_attn.sdc flow/bukhara_attn/config.mk
+	$(call orfs,bukhara_attn) $(PROJECT_ROOT)/$(TOP)/1_2_yosys.v
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(BANK)/attn_bank.lib $(call top_stage,floorplan) \
+    $(call top_stage,pins) $(call top_stage,pdn) $(call common,taps) $(call common,scan_swap)
 	$(call stage,bukhara_attn,floorplan)
 	$(call stage,bukhara_attn,pins)
 	$(call stage,bukhara_attn,taps)
 	$(call stage,bukhara_attn,pdn)
 	$(call stage,bukhara_attn,scan_swap)
 
-place-bukhara_attn: floorplan-bukhara_attn
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call top_stage,place) $(call top_stage,modes) $(call common,scan_stitch)
 	$(call stage,bukhara_attn,place)
 	for mode in func shift mbist; do SIGNOFF_MODE=$$mode $(call stage,bukhara_attn,modes) || exit 1; done
-
-# The top's GDS takes in the routed bank's, which is a file target for the same reason.
-$(BUILD_ROOT)/attn_bank/6_final.gds:
-	$(MAKE) gds-attn_bank
 
 .PHONY: cts-bukhara_attn grt-bukhara_attn route-bukhara_attn gds-bukhara_attn
 # From the clock tree on, the top reads the routed bank's views. A tree balanced on the views
 # of the bank's own tree stage put the banks' registers 11 to 33 ps after the spine's once the
-# bank was routed, since its routed clock is slower than the estimate.
+# bank was routed, since its routed clock is slower than the estimate, and one balanced on the
+# views of its global route put them 47 to 51 ps before (run 18).
 # TOP_TREE_VIEWS = grt builds the top's tree and routes on the views of the bank's global routes
 # instead, so that the top can start while the bank is in detailed routing. The ECO, final and
 # GDS stages read the routed bank's views either way.
 TOP_TREE_VIEWS ?= final
+cts-bukhara_attn: $(TOP)/4_cts.odb
+grt-bukhara_attn: $(TOP)/5_1_grt.odb
+route-bukhara_attn: $(TOP)/6_final.odb
+gds-bukhara_attn: $(TOP)/6_final.gds
 
-.PHONY: views-grt-attn_bank views-final-attn_bank
-views-grt-attn_bank: grt-attn_bank
-	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=SS
-	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=TT
-	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=FF
-
-views-final-attn_bank: views-attn_bank
-
-cts-bukhara_attn: place-bukhara_attn views-$(TOP_TREE_VIEWS)-attn_bank
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(BANK)/attn_bank_$(TOP_TREE_VIEWS).lef $(call top_stage,cts) \
+    $(call top_stage,shift_hold) $(call common,clock_report)
 	$(call stage,bukhara_attn,cts) BANK_VIEWS=$(TOP_TREE_VIEWS)
 	SIGNOFF_MODE=shift $(call stage,bukhara_attn,shift_hold) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
-grt-bukhara_attn: cts-bukhara_attn
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call common,grt)
 	$(call stage,bukhara_attn,grt) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
-route-bukhara_attn: grt-bukhara_attn views-attn_bank
+$(TOP)/6_final.odb: $(TOP)/5_1_grt.odb $(BANK)/attn_bank_final.lef $(call common,droute) $(call common,eco) \
+    $(call top_stage,final) $(call common,extract)
 	$(call stage,bukhara_attn,droute) BANK_VIEWS=$(TOP_TREE_VIEWS)
 	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
 	$(call stage,bukhara_attn,final) BANK_VIEWS=final
 
-gds-bukhara_attn: route-bukhara_attn $(BUILD_ROOT)/attn_bank/6_final.gds
+# The top's GDS takes in the routed bank's.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds $(call top_stage,gds)
 	$(call stage,bukhara_attn,gds) BANK_VIEWS=final
 
 # CHECKS
