@@ -67,8 +67,11 @@ Stages
 The make targets are ``synth-<level>``, ``floorplan-<level>``, ``place-<level>``,
 ``cts-<level>``, ``grt-<level>``, ``route-<level>`` (detailed route, ECO and final) and
 ``gds-<level>``, with ``synth``, ``floorplan`` and ``place`` for both levels, and
-``views-attn_bank`` for the bank's views. ``make signoff`` builds both levels to GDS, runs
-``signoff run`` on each and then the project's own checks.
+``views-attn_bank`` for the bank's views. Each stage ends in its database or view file, and a
+file is built again only when the file before it or the stage's own scripts are newer, so that a
+top target never repeats a bank stage. ``make signoff`` builds both levels to GDS, runs
+``signoff run`` on each and then the project's own checks. It runs the testbench beside the
+bank's flow and the bank's sign-off beside the top's flow.
 
 The top reads the bank in two forms. Its floorplan and placement read the abstract of the placed
 bank (``BANK_VIEWS=place``), and every stage from the clock tree on reads the routed bank's
