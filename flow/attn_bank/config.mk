@@ -88,13 +88,15 @@ export GRT_REPAIR_ROUNDS  = 1
 export SLEW_MARGIN        = 25
 export CAP_MARGIN         = 15
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
-# estimates. With the lane select copies the stage ends at -159.4 ps behind the fill's column
-# select (run 17), and the first full pass routes it with that miss, which stays listed, so
-# the limit here is 170 ps where the top keeps 60.
+# estimates. With the lane select copies the stage ended at -159.4 ps behind the fill's column
+# select (run 17), and with the registered column selects at -71.3 ps, lane_score to product5
+# (run 19). Both were routed with the miss listed, so the limit here is 170 ps where the top
+# keeps 60.
 export ROUTE_SLACK_LIMIT  = 170
-# The first full pass ends detailed routing with the iteration numbered 7, the eighth, and lists
-# the router's remaining markers. That took 2 hours 5 minutes at nine threads and left 455 (run 18).
-export DROUTE_END_ITERATION = 7
+# Detailed routing ends with the iteration numbered 11, the twelfth, and lists the router's
+# remaining markers. With the fill pins three tracks apart that took 2 hours 50 minutes at seven
+# threads, beside the top's route, and left 108, 90 of them beside u_acc0's read pins (run 19).
+export DROUTE_END_ITERATION = 11
 # The ECO stage's repair runs on the routed database, but on run 13's bank its 1,159 new cells
 # left 14,089 violations after the router's first pass, so the stage only renames the nets for
 # extraction and keeps the routed database until the change is small enough to route.

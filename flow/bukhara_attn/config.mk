@@ -114,10 +114,10 @@ export HOLD_PARASITICS    = global_routing
 # Detailed routing starts only with setup and hold within this many ps of zero at global-route
 # estimates, about 5% of the period; the ECO stage repairs the rest on extracted parasitics.
 export ROUTE_SLACK_LIMIT  = 60
-# The first full pass ends detailed routing with the iteration numbered 7, the eighth, and lists
-# the router's remaining markers. That took 3 hours at six threads and left 2,830, all of them
-# beside the staging macros (run 18).
-export DROUTE_END_ITERATION = 7
+# Detailed routing ends with the iteration numbered 11, the twelfth, and lists the router's
+# remaining markers. With the 20.5 um staging channel that took 2 hours 47 minutes at eight
+# threads and left 64, most of them beside u_stage0's read pins (run 19).
+export DROUTE_END_ITERATION = 11
 # The ECO stage's repair runs on the routed database, but on run 13's bank its 1,159 new cells
 # left 14,089 violations after the router's first pass, so the stage only renames the nets for
 # extraction and keeps the routed database until the change is small enough to route.
