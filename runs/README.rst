@@ -196,3 +196,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - router: bank 455, top 2,830; deck: bank 27, top 621
      - 31,187 (bank, 137.97 um tall) and 150,572 die
      - 37,912 and 46,036 placed
+   * - 19
+     - bank, top
+     - GDS and sign-off, both levels
+     - bank -38.6, top +10.1
+     - bank -670, top 0
+     - bank +4.4, top -14.4 (FF -13.1)
+     - 0 at global route
+     - markers 108 / 64, drc 2 / 17
+     - bank 31,370 die
+     - 38,294 / 45,696

@@ -4,36 +4,36 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 ![Routed top level](runs/pictures/bukhara_attn_route.png)
 
-The picture shows the routed top level (run 18): the four bank partitions, mirrored so that their pins face the 58 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
+The picture shows the routed top level (run 19): the four bank partitions, mirrored so that their pins face the 64.8 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** In run 18 both levels went through detailed routing, the ECO and final stages and GDS on the current flow, and `signoff run` judged each in every mode and corner. Detailed routing was ended after its eighth iteration at both levels, so the router's remaining markers (455 in the bank, 2,830 at the top) stand in the GDS as routing, drc and lvs misses. Each level's markers lie in one region: the bank's fill pin band and the top's channel beside the staging macros. The bank's setup misses by 158.0 ps in func and 428.9 ps in mbist, and the top's hold by 47.6 ps on the bank-to-merge paths. The run's figures come from commit `f474661` for the flow and `bb16038` for the RTL. Since then the fill's column selects are registered per column (global route -126.1 ps instead of -159.4 ps), the lanes' word selects elaborate in Icarus again, the bank's outline is fixed at 138.78 um, no scan chain of the spine ends in the APB block, and the four-state reset simulation models 20 ps of clock-to-output; none of these is in a routed database yet. `make signoff` has not been run from a clean checkout.
+**Status: not signed off.** In run 19 both levels went through detailed routing (twelve iterations), the ECO and final stages and GDS, and `signoff run` judged each in every mode and corner. The bank's setup misses by 38.6 ps on 32 endpoints of the lanes' product path, and the top's hold by 14.4 ps on 11 to 23 bank-to-merge endpoints. The router left 108 markers in the bank and 64 at the top, each beside one macro's read data pins, and they stand in the GDS as routing, drc and lvs misses. The figures come from commit `7555552` (flow) with the RTL of `60ffb95`, run stage by stage on one build folder; the top's tree read run 18's routed bank timing views. `make signoff` has not been run from a clean checkout.
 
-**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Three changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18) and the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate).
+**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Four changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate) and one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS (bank) | 1.111 ns | func: worst slack -158.0 ps, 148 endpoints, `u_fill/start_column` to `latent_wdata`; mbist: -428.9 ps, 546 endpoints, the BIST data register to the accumulators' inputs | 18 |
-| Main clock, setup at SS (top) | 1.111 ns | worst slack -127.7 ps in func and mbist (6 endpoints), from `scan_in[29]` to the south-east bank's scan input; output setup -3.5 ps at `scan_out[29]` | 18 |
-| Hold | 8 ps uncertainty | bank met in every mode (+6.6 ps at FF); top -47.6 ps at SS and -40.5 ps at FF in every mode (up to 270 endpoints), the bank's part_ outputs into the merge, since the top's tree was balanced on the bank's early views; the shift-mode hold at the APB inputs is met | 18 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route) and slack fail, ir and record fail only on rows of signoff/pending that are now met and removed, clocks and electrical are open | 18 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc and lvs (the stopped detailed route beside the staging macros, and 312 M7 width violations on the grid's 1.088 um M7 straps), slack, electrical, crossings (a scan chain ends on an APB register), levels (the bank fails) fail, and ir, macros and record fail only on rows of signoff/pending that are now met and removed | 18 |
+| Main clock, setup at SS (bank) | 1.111 ns | -38.6 ps in func and mbist, 32 endpoints, `u_lanes/lane_score` to `product5` | 19 |
+| Main clock, setup at SS (top) | 1.111 ns | +10.1 ps; `scan_in` is a false path outside shift, with the scan-enable check as its reason | 19 |
+| Hold | 8 ps uncertainty | bank met (+4.4 ps at FF); top -14.4 ps at SS and -13.1 ps at FF (10 to 23 endpoints, bank part_ outputs into the merge) | 19 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack fails, clocks fails only on a pending row that is now met; routing, drc, lvs and electrical open | 19 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack (hold) fails, electrical fails only on pending rows that are now met; crossings (scan_in into the banks), routing, drc, lvs and levels open | 19 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 18 (bench workload) |
 | BIST run length | under 40,000 cycles | 5,185 | 18 (bench mbist) |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 18 (own check) |
-| Bank utilization | 54% of die area | 56.1% on the routed 226.0 x 138.0 um outline | 18 |
+| Bank utilization | 54% of die area | 55.8% on the routed 226.0 x 138.8 um outline | 19 |
 | Channels between banks | at most 12 um | 10.8 um | 11 |
-| SLVT share | at most 35% | bank 26.8%, top 26.7% of the routed cells | 18 (own check) |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 606 to 607 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 18 (own check) |
-| Port register skew | as the port budgets allow | bank 48.1 ps at SS; top 35.2 ps at SS | 18 |
-| Macro clock lead | about 50 ps ahead of the registers | bank macros 0.3 to 63.6 ps ahead of the registers' mean at SS | 18 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.394% VDD, 0.358% VSS; top 1.379% VDD, 1.234% VSS; together 1.773% and 1.591% | 18 |
-| Macro path setup slack | 60 ps with BIST and scan | bank worst 208.0 ps over 13 macros, top worst 222.7 ps over the 2 staging macros (func, SS, sign-off SPEF) | 18 (own check) |
-| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank, first full pass) before detailed routing | bank: 0 overflow, -159.4 ps and +9.4 ps at FF (run 17), -126.1 ps with the registered fill selects (run 18, not routed); top: 0 overflow, -29.9 ps, hold -15.0 ps at FF on early bank views (run 16) | 17, 18, 16 |
-| Flat timing | reported in every mode at SS and FF | setup -254.1 ps at SS in func (671 endpoints, `scan_in` into the south-east bank) and -428.9 ps in mbist; hold -72.1 ps at SS and -53.3 ps at FF in every mode (the south-east bank's part_ registers into the merge); every session fails | 18 (own check) |
-| Cells | about 26,000 per bank, 16,000 spine | bank 37,912 and spine 46,036 placed after routing, about 198,000 in all | 18 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7%, branches 99.2% over the bank's code; mutants pass at both levels (90% and 100% of control mutants in the bank), with one survivor that no input found reaches (signoff/pending) | 18 |
+| SLVT share | at most 35% | bank 24.4%, top 26.8% of the routed cells | 19 (own check) |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 613 to 614 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 19 (own check) |
+| Port register skew | as the port budgets allow | bank 39.7 ps; top 24.2 ps | 19 |
+| Macro clock lead | about 50 ps ahead of the registers | bank macros 59.1 ps ahead to 3.1 ps behind the registers' mean at SS | 19 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.262% VDD, 0.183% VSS; top 1.074% VDD, 1.018% VSS; together 1.336% and 1.201% | 19 |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 231.2 ps over 13 macros, top worst 510.5 ps over the 2 staging macros | 19 (own check) |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, -71.3 ps and +10.6 ps at FF; top: 0 overflow, -9.5 ps and +10.0 ps at FF | 19 |
+| Flat timing | reported in every mode at SS and FF | setup -33.4 ps at SS in func and mbist (120 endpoints); hold -41.5 ps at SS and -25.7 ps at FF in every mode; every session fails | 19 (own check) |
+| Cells | about 26,000 per bank, 16,000 spine | bank 38,294 and top 45,696 placed after routing | 19 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7%, branches 99.2% over the bank's code; mutants pass at both levels (90% and 100% of control mutants in the bank), with one survivor that no input found reaches (signoff/pending) | 19 |
 
 ## What is closed and what is open
 
@@ -41,25 +41,22 @@ Closed:
 
 - Specification, interface and design review (doc/).
 - Bit-exact reference model with its real-valued check (`make model-check`).
-- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with three changes since for reports and a failing test.
-- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, one survivor listed (run 18). Gate-level simulation passes on the routed netlists of both levels (run 18).
+- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with four changes since for reports and a failing test.
+- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, one survivor listed (run 19). Gate-level simulation passes on the routed netlists of both levels (run 19).
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner.
-- Both levels routed to GDS on the current flow and judged by `signoff run` in every mode and corner (run 18), with flat timing across both levels.
-- Static IR drop: bank 0.394%, top 1.379%, 1.773% together against 2% (run 18).
-- Macro paths keep at least 208.0 ps of setup slack in func, the scan chains shift every bit at both levels, and the SLVT share is 26.8% and 26.7% (run 18).
-- The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop and the bump feed points, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
+- Both levels routed to GDS and judged by `signoff run` in every mode and corner (run 19), with flat timing across both levels. The mbist setup miss, the top's setup, slew and capacitance misses, the bank's output setup and clock slew, and the top's M7 width violations are gone.
+- Static IR drop: bank 0.262%, top 1.074%, 1.336% together against 2% (run 19).
+- Macro paths keep at least 231.2 ps of setup slack in func, the scan chains shift every bit at both levels, and the SLVT share is 24.4% and 26.8% (run 19).
+- The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
 
 Open (each listed in signoff/pending with its figure):
 
-- Detailed routing to zero markers. Run 18 ended it after eight iterations. The bank's 455 markers lie in its fill pin band, where 571 signal pins take 85 um of the 139 um edge, and the top's 2,830 lie in the 14 um channel between the staging macros and the east banks. The drc and lvs misses of both levels follow from them, apart from 312 M7 width violations at the top, where the grid's M7 straps are 1.088 um wide against a 0.64 um maximum.
-- Bank setup: -158.0 ps in func (`u_fill/start_column`, now registered per column in the RTL, -126.1 ps at global route) and -428.9 ps in mbist, where one BIST data register drives the test muxes of every macro.
-- Top hold on the bank-to-merge paths (-47.6 ps): the top's tree must be balanced on the routed bank's views. Setup on the scan-in paths to the south banks (-127.7 ps).
-- A scan chain of the spine ended on an APB-domain register in run 18, which the crossing check reports in func and mbist. The stitching now ends no chain in the APB block, which a placement confirms, but it is not yet routed.
-- Slew at both levels (bank 100 pins, top 239 pins over 320 ps at SS) and one register clock pin of the bank at 94.3 ps.
-- Flat timing fails in every session (setup -254.1 ps, hold -72.1 ps).
-- The bank's outline is now fixed at 138.78 um, on which the top is floorplanned; the routed bank of run 18 was 137.97 um tall, and the top's GDS placed it by the abstract that the top was routed on.
-- The ECO stage's repair is off, the bank's macros lead their registers by 0.3 to 63.6 ps rather than about 50 ps, one mutant survives in the lanes' leading-zero count, and `make signoff` has not been run from a clean checkout.
-- Cell counts above the plan's estimates: bank 37,912 against 26,000 and spine 46,036 against 16,000, of which the eight merge lanes are about 31,000.
+- Detailed routing to zero markers: 108 in the bank beside u_acc0's read data pins and 64 at the top beside u_stage0's, after twelve iterations. The drc (2 and 17) and lvs (7 and 13 shorts) misses follow from them.
+- Bank setup -38.6 ps on the lanes' product path, and slew (127 pins at SS). An ECO repair on a copy took setup to +11.5 ps with 142 cells, but its detailed route was stopped by the memory limit, so the ECO repair stays off.
+- Top hold -14.4 ps on the bank-to-merge paths; the tree was balanced on run 18's routed bank views, not on this bank's.
+- The crossing check takes the 32 `scan_in` bits into the banks for asynchronous inputs since `scan_in` became a false path outside shift.
+- Flat timing fails in every session (setup -33.4 ps, hold -41.5 ps), the macro clock lead is off plan, one mutant survives in the lanes' leading-zero count, and cell counts are above the plan's estimates.
+- `make signoff` has not been run from a clean checkout. Its targets are now file targets, so that it builds each stage of both levels once.
 
 ## Tools
 
@@ -81,6 +78,7 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on each, then the own checks; build/signoff/summary holds every verdict |
 | `make signoff-attn_bank signoff-bukhara_attn` | `signoff run` on one level (the top's with the routed bank's views, abstract and GDS) |
 | `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and SPEF |
+| `make scan-enable` | shows that every scan enable is held low in func and mbist, the reason for the `scan_in` false path |
 | `make macro-paths ir-total` | setup slack into and out of every macro against 60 ps, and both levels' IR drop added against 2% |
 | `make bumps` | writes the top's bump feed points for the IR analysis (signoff/bukhara_attn.bumps.toml) |
 | `make check-floorplan-attn_bank` | utilization, channels, pin sides, macro orientation, layers and chains |
