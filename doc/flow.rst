@@ -68,8 +68,12 @@ The make targets are ``synth-<level>``, ``floorplan-<level>``, ``place-<level>``
 ``cts-<level>``, ``grt-<level>``, ``route-<level>`` (detailed route, ECO and final) and
 ``gds-<level>``, with ``synth``, ``floorplan`` and ``place`` for both levels, and
 ``views-attn_bank`` for the bank's views. Each stage ends in its database or view file, and a
-file is built again only when the file before it or the stage's own scripts are newer, so that a
-top target never repeats a bank stage. ``make signoff`` builds both levels to GDS, runs
+file is built again only when the file before it is newer or the stage's own sources have
+changed, so that a top target never repeats a bank stage. Sources are compared by content. A
+checksum stamp for each stage (``build/stamps/<level>-<stage>.sha``) is rewritten only when the
+checksums of its scripts or RTL change, so a new checkout beside a kept build folder repeats
+only the stages whose sources differ. A missing source leaves a stamp that can't be made, and
+make stops there. ``make signoff`` builds both levels to GDS, runs
 ``signoff run`` on each and then the project's own checks. It runs the testbench beside the
 bank's flow and the bank's sign-off beside the top's flow.
 

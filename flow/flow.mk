@@ -21,10 +21,20 @@ floorplan: floorplan-attn_bank floorplan-bukhara_attn
 place: place-attn_bank place-bukhara_attn
 
 # Every stage ends in a database or view file, and a file is built again only when the file
-# before it or its own scripts are newer, so that `make` on a top target never repeats a
-# bank stage that it has already built.
+# before it is newer or its own sources have changed, so that `make` on a top target never
+# repeats a bank stage that it has already built.
 BANK  = $(BUILD_ROOT)/attn_bank
 TOP   = $(BUILD_ROOT)/bukhara_attn
+
+# Sources are compared by content, not by date. A fresh checkout beside a kept build folder
+# then repeats only the stages whose sources differ. $(call inputs,NAME,FILES) rewrites the
+# stamp NAME.sha only when the checksums of FILES change, and names a stamp that can't be made
+# when one of them is missing.
+STAMPS = $(BUILD_ROOT)/stamps
+inputs = $(shell mkdir -p $(STAMPS) && new=$(STAMPS)/$(1).$$$$ \
+  && if sha256sum $(sort $(patsubst $(PROJECT_ROOT)/%,%,$(2))) > $$new; then \
+       cmp -s $$new $(STAMPS)/$(1).sha && rm $$new || mv $$new $(STAMPS)/$(1).sha; echo $(STAMPS)/$(1).sha; \
+     else rm -f $$new; echo $(STAMPS)/$(1).missing; fi)
 
 bank_stage = $(PROJECT_ROOT)/flow/attn_bank/$(1).tcl
 top_stage  = $(PROJECT_ROOT)/flow/bukhara_attn/$(1).tcl
@@ -37,23 +47,24 @@ floorplan-attn_bank: $(BANK)/2_floorplan.odb
 place-attn_bank: $(BANK)/3_place.odb
 abstract-attn_bank: $(BANK)/attn_bank.lib
 
-$(BANK)/1_2_yosys.v: $(filter-out rtl/bukhara_attn.sv rtl/spine_%.sv, $(wildcard rtl/*.sv)) \
-    constraints/attn_bank.sdc flow/attn_bank/config.mk
+$(BANK)/1_2_yosys.v: $(call inputs,attn_bank-synth,$(filter-out rtl/bukhara_attn.sv rtl/spine_%.sv, $(wildcard rtl/*.sv)) \
+    constraints/attn_bank.sdc flow/attn_bank/config.mk)
 	$(call orfs,attn_bank) $(PROJECT_ROOT)/$(BANK)/1_2_yosys.v
 
-$(BANK)/2_floorplan.odb: $(BANK)/1_2_yosys.v $(call bank_stage,floorplan) $(call bank_stage,pins) \
-    $(call bank_stage,pdn) $(call common,taps) $(call common,scan_swap)
+$(BANK)/2_floorplan.odb: $(BANK)/1_2_yosys.v $(call inputs,attn_bank-floorplan,$(call bank_stage,floorplan) \
+    $(call bank_stage,pins) $(call bank_stage,pdn) $(call common,taps) $(call common,scan_swap) $(call common,load) \
+    flow/stage.mk)
 	$(call stage,attn_bank,floorplan)
 	$(call stage,attn_bank,pins)
 	$(call stage,attn_bank,taps)
 	$(call stage,attn_bank,pdn)
 	$(call stage,attn_bank,scan_swap)
 
-$(BANK)/3_place.odb: $(BANK)/2_floorplan.odb $(call common,place) $(call common,scan_stitch)
+$(BANK)/3_place.odb: $(BANK)/2_floorplan.odb $(call inputs,attn_bank-place,$(call common,place) $(call common,scan_stitch))
 	$(call stage,attn_bank,place)
 
 # The top's floorplan reads the abstract of the placed bank.
-$(BANK)/attn_bank.lib: $(BANK)/3_place.odb $(call bank_stage,abstract)
+$(BANK)/attn_bank.lib: $(BANK)/3_place.odb $(call inputs,attn_bank-abstract,$(call bank_stage,abstract))
 	$(call stage,attn_bank,abstract) VIEW_CORNER=TT
 	$(call stage,attn_bank,abstract) VIEW_CORNER=FF
 	$(call stage,attn_bank,abstract)
@@ -65,26 +76,28 @@ route-attn_bank: $(BANK)/6_final.odb
 gds-attn_bank: $(BANK)/6_final.gds
 views-attn_bank: $(BANK)/attn_bank_final.lef
 
-$(BANK)/4_cts.odb: $(BANK)/3_place.odb $(call bank_stage,cts) $(call common,clock_report)
+$(BANK)/4_cts.odb: $(BANK)/3_place.odb $(call inputs,attn_bank-cts,$(call bank_stage,cts) $(call common,clock_report))
 	$(call stage,attn_bank,cts)
 
-$(BANK)/5_1_grt.odb: $(BANK)/4_cts.odb $(call common,grt)
+$(BANK)/5_1_grt.odb: $(BANK)/4_cts.odb $(call inputs,attn_bank-grt,$(call common,grt))
 	$(call stage,attn_bank,grt)
 
-# The ECO stage repairs what the extracted routing still misses, rerouting only changed nets.
-$(BANK)/6_final.odb: $(BANK)/5_1_grt.odb $(call common,droute) $(call common,eco) $(call common,final) \
-    $(call common,extract)
+$(BANK)/5_2_route.odb: $(BANK)/5_1_grt.odb $(call inputs,attn_bank-droute,$(call common,droute))
 	$(call stage,attn_bank,droute)
+
+# The ECO stage repairs what the extracted routing still misses, rerouting only changed nets.
+$(BANK)/6_final.odb: $(BANK)/5_2_route.odb $(call inputs,attn_bank-final,$(call common,eco) $(call common,final) \
+    $(call common,extract))
 	$(call stage,attn_bank,eco)
 	$(call stage,attn_bank,final)
 
-$(BANK)/6_final.gds: $(BANK)/6_final.odb $(call common,gds)
+$(BANK)/6_final.gds: $(BANK)/6_final.odb $(call inputs,attn_bank-gds,$(call common,gds) flow/scripts/picture.py)
 	$(call stage,attn_bank,gds)
 
 # Each corner's view is written in a session of its own, since a session with several
 # corners gives every view the slow corner's clock to output. The abstract comes last, so
 # that its date stands for all four files.
-$(BANK)/attn_bank_final.lef: $(BANK)/6_final.odb $(call bank_stage,views)
+$(BANK)/attn_bank_final.lef: $(BANK)/6_final.odb $(call inputs,attn_bank-views,$(call bank_stage,views))
 	$(call stage,attn_bank,views) VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_CORNER=FF
 	$(call stage,attn_bank,views) VIEW_CORNER=SS
@@ -93,7 +106,7 @@ $(BANK)/attn_bank_final.lef: $(BANK)/6_final.odb $(call bank_stage,views)
 views-grt-attn_bank: $(BANK)/attn_bank_grt.lef
 views-final-attn_bank: views-attn_bank
 
-$(BANK)/attn_bank_grt.lef: $(BANK)/5_1_grt.odb $(call bank_stage,views)
+$(BANK)/attn_bank_grt.lef: $(BANK)/5_1_grt.odb $(call inputs,attn_bank-views,$(call bank_stage,views))
 	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=FF
 	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=SS
@@ -104,18 +117,20 @@ synth-bukhara_attn: $(TOP)/1_2_yosys.v
 floorplan-bukhara_attn: $(TOP)/2_floorplan.odb
 place-bukhara_attn: $(TOP)/3_place.odb
 
-$(TOP)/1_2_yosys.v: $(wildcard rtl/*.sv) constraints/bukhara_attn.sdc flow/bukhara_attn/config.mk
+$(TOP)/1_2_yosys.v: $(call inputs,bukhara_attn-synth,$(wildcard rtl/*.sv) constraints/bukhara_attn.sdc flow/bukhara_attn/config.mk)
 	$(call orfs,bukhara_attn) $(PROJECT_ROOT)/$(TOP)/1_2_yosys.v
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(BANK)/attn_bank.lib $(call top_stage,floorplan) \
-    $(call top_stage,pins) $(call top_stage,pdn) $(call common,taps) $(call common,scan_swap)
+$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(BANK)/attn_bank.lib $(call inputs,bukhara_attn-floorplan, \
+    $(call top_stage,floorplan) $(call top_stage,pins) $(call top_stage,pdn) $(call common,taps) $(call common,scan_swap) \
+    $(call common,load) flow/stage.mk)
 	$(call stage,bukhara_attn,floorplan)
 	$(call stage,bukhara_attn,pins)
 	$(call stage,bukhara_attn,taps)
 	$(call stage,bukhara_attn,pdn)
 	$(call stage,bukhara_attn,scan_swap)
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call top_stage,place) $(call top_stage,modes) $(call common,scan_stitch)
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call inputs,bukhara_attn-place,$(call top_stage,place) $(call top_stage,modes) \
+    $(call common,scan_stitch))
 	$(call stage,bukhara_attn,place)
 	for mode in func shift mbist; do SIGNOFF_MODE=$$mode $(call stage,bukhara_attn,modes) || exit 1; done
 
@@ -133,22 +148,25 @@ grt-bukhara_attn: $(TOP)/5_1_grt.odb
 route-bukhara_attn: $(TOP)/6_final.odb
 gds-bukhara_attn: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(BANK)/attn_bank_$(TOP_TREE_VIEWS).lef $(call top_stage,cts) \
-    $(call top_stage,shift_hold) $(call common,clock_report)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(BANK)/attn_bank_$(TOP_TREE_VIEWS).lef $(call inputs,bukhara_attn-cts, \
+    $(call top_stage,cts) $(call top_stage,shift_hold) $(call common,clock_report))
 	$(call stage,bukhara_attn,cts) BANK_VIEWS=$(TOP_TREE_VIEWS)
 	SIGNOFF_MODE=shift $(call stage,bukhara_attn,shift_hold) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call common,grt)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call inputs,bukhara_attn-grt,$(call common,grt))
 	$(call stage,bukhara_attn,grt) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
-$(TOP)/6_final.odb: $(TOP)/5_1_grt.odb $(BANK)/attn_bank_final.lef $(call common,droute) $(call common,eco) \
-    $(call top_stage,final) $(call common,extract)
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call inputs,bukhara_attn-droute,$(call common,droute))
 	$(call stage,bukhara_attn,droute) BANK_VIEWS=$(TOP_TREE_VIEWS)
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(BANK)/attn_bank_final.lef $(call inputs,bukhara_attn-final,$(call common,eco) \
+    $(call top_stage,final) $(call common,extract))
 	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
 	$(call stage,bukhara_attn,final) BANK_VIEWS=final
 
 # The top's GDS takes in the routed bank's.
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds $(call top_stage,gds)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds $(call inputs,bukhara_attn-gds,$(call top_stage,gds) \
+    flow/scripts/picture.py)
 	$(call stage,bukhara_attn,gds) BANK_VIEWS=final
 
 # CHECKS
