@@ -87,6 +87,16 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 reason = "outside resets, each taken by a sync_2ff in its own domain, and apb_rst_n also by u_apb_active_sync in the clk domain"
 
+# Scan data outside shift
+# scan_in is a false path in func and mbist, so the check takes it for an asynchronous input.
+# It reaches only SI pins and the banks' scan_in pins, and scan_en is held at 0 by case
+# analysis in these modes (make scan-enable), so no flop captures it.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data, selected only while scan_en is high, which case analysis holds low in func and mbist"
+
 # Main to APB status levels
 # u_mbist.bist_sel, the BIST run register that also drives mbist_busy into u_mbist_busy_sync,
 # is held by case analysis in func and mbist, so its crossing is constant in every searched
