@@ -73,17 +73,66 @@ proc update_clock_timing {} {
 }
 
 set clock_root [[$block findBTerm clk] getNet]
+set free_registers [registers_below $clock_root]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+
+# MACRO CLOCKS
+# A macro's clock pin (25 fF) would slow any tree net that it joined, so each macro gets a
+# buffer of its own beside its pin. The buffer is fed from the free tree two levels above the
+# registers nearest the macro, so the macro sees one buffer where they see two.
+set leaf_buffers {}
+foreach inst $free_registers {
+  lappend leaf_buffers [driver_of_net [[$inst findITerm CLK] getNet]]
+}
+set leaf_buffers [lsort -unique $leaf_buffers]
+
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  set pin [$iterm getBBox]
+  set nearest ""
+  set best 1e12
+  foreach buffer $leaf_buffers {
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  set tap [[$nearest findITerm A] getNet]
+  set tree_buffer [driver_of_net $tap]
+  if {$tree_buffer ne "NULL"} { set tap [[$tree_buffer findITerm A] getNet] }
+  connect_pin [$tap getName] [$macro getName]/clk
+}
+
+# The estimate is renewed again before buffering (EST-0104).
+update_clock_timing
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  set pin [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  if {[$pin xMin] == [$macro_box xMin]} {
+    set x [expr {[$pin xMin] / double($dbu) - 2.0}]
+  } else {
+    set x [expr {[$pin xMax] / double($dbu) + 1.0}]
+  }
+  set y [expr {[$pin yMin] / double($dbu)}]
+  set name [string map {/ _} [$macro getName]]_clock
+  insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [[$iterm getNet] getName] -load_pins [list [$macro getName]/clk] \
+    -location [list $x $y] -buffer_name ${name}_buffer -net_name $name
 }
 
 # CLOCK GATE BALANCE
 # The tree builder balances the gated branches against the free ones in steps of whole delay
 # chains and misses by up to 60 ps. Each gate is moved along its delay chain, or given more
 # delay, until its registers' mean latency is within half a step of the free registers'.
+# The macro clock buffers load the free tree and made its registers 16 ps later, so the
+# balance follows them.
 update_clock_timing
-set free_registers [registers_below $clock_root]
 set target [mean_latency $free_registers]
 set steps {}
 foreach inst [$block getInsts] {
@@ -160,53 +209,6 @@ set values {}
 dict for {pin corners} $latencies { lappend values [expr {[dict get $corners slow] * 1e12}] }
 puts [format "after gate balance: registers %.1f to %.1f ps at SS, mean %.1f ps" \
   [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[dict get $means slow] * 1e12}]]
-
-# MACRO CLOCKS
-# A macro's clock pin (25 fF) would slow any tree net that it joined, so each macro gets a
-# buffer of its own beside its pin. The buffer is fed from the free tree two levels above the
-# registers nearest the macro, so the macro sees one buffer where they see two.
-set leaf_buffers {}
-foreach inst $free_registers {
-  lappend leaf_buffers [driver_of_net [[$inst findITerm CLK] getNet]]
-}
-set leaf_buffers [lsort -unique $leaf_buffers]
-
-set dbu [$block getDbUnitsPerMicron]
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
-  set pin [$iterm getBBox]
-  set nearest ""
-  set best 1e12
-  foreach buffer $leaf_buffers {
-    set box [$buffer getBBox]
-    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $buffer
-    }
-  }
-  set tap [[$nearest findITerm A] getNet]
-  set tree_buffer [driver_of_net $tap]
-  if {$tree_buffer ne "NULL"} { set tap [[$tree_buffer findITerm A] getNet] }
-  connect_pin [$tap getName] [$macro getName]/clk
-}
-
-# The estimate is renewed again before buffering (EST-0104).
-update_clock_timing
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
-  set pin [$iterm getBBox]
-  set macro_box [$macro getBBox]
-  if {[$pin xMin] == [$macro_box xMin]} {
-    set x [expr {[$pin xMin] / double($dbu) - 2.0}]
-  } else {
-    set x [expr {[$pin xMax] / double($dbu) + 1.0}]
-  }
-  set y [expr {[$pin yMin] / double($dbu)}]
-  set name [string map {/ _} [$macro getName]]_clock
-  insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [[$iterm getNet] getName] -load_pins [list [$macro getName]/clk] \
-    -location [list $x $y] -buffer_name ${name}_buffer -net_name $name
-}
 
 # CONSTRAINTS AGAINST THE BUILT TREE
 # The port budgets count from the tree's mean arrival, so the constraints are read again.
