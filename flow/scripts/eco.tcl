@@ -180,10 +180,16 @@ global_route -end_incremental -verbose -congestion_report_file $reports/congesti
 # DETAILED ROUTE
 # The router keeps every net that still has its wires and routes the rest. It can stop on a pin
 # that it finds no access point for (DRT-1231), even on a net that the repair left alone. That
-# net then loses its wires too, and the route starts again.
+# net then loses its wires too, and the route starts again. It stops after as many iterations
+# as the first detailed route, since by default it would go on to the 64th on the markers that
+# the first one left.
+set end_iteration 64
+if {[info exists ::env(DROUTE_END_ITERATION)]} {
+  set end_iteration $::env(DROUTE_END_ITERATION)
+}
 foreach attempt {1 2 3} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} { break }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
