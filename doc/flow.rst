@@ -315,14 +315,17 @@ builds the bank's tree in these steps:
 - The macros' clock pins are taken off the net, and the tree builder builds the register tree
   alone from ``BUFx12f`` (LVT) with sink clustering. Clock wires are estimated as M5 (19 ohm/um)
   instead of the platform's 51 ohm/um, since the tree is routed high.
-- The tree builder puts the 73 clock gates on a branch of their own and balances the gated
-  registers against the free ones with delay buffers, about 18 ps each at SS. It misses by up to
-  60 ps for some gates. Each gate is then moved up its delay chain, or given more delay buffers,
-  until the mean latency of its registers is within half a step of the free registers' mean.
 - Each macro gets a ``BUFx12f`` of its own beside its clock pin, fed from the free tree two
   levels above the registers nearest the macro. The macro then sees one buffer where those
   registers see two. A macro pin (25 fF) put straight on a tree net slowed that net, and every
   register below it, by up to 200 ps.
+- The tree builder puts the 73 clock gates on a branch of their own and balances the gated
+  registers against the free ones with delay buffers, about 18 ps each at SS. It misses by up to
+  60 ps for some gates. Each gate is then moved up its delay chain, or given more delay buffers,
+  until the mean latency of its registers is within half a step of the free registers' mean.
+  This comes after the macro buffers, whose load made the free registers 16 ps later. Balanced
+  before them, the gated registers that capture the lanes' products stayed 21 ps early, and the
+  lanes' worst path at global route was 20 ps worse (run 20).
 - The constraints are read again, so that the port budgets count from the built tree's mean
   arrival, and setup and hold are repaired with SS and FF loaded (``SETUP_MARGIN`` 10 ps,
   ``HOLD_MARGIN`` 12 ps in the bank, 10 ps at the top). Hold repair may use the platform's delay cells (``HB*xp67``), which the
