@@ -206,3 +206,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - markers 108 / 64, drc 2 / 17
      - bank 31,370 die
      - 38,294 / 45,696
+   * - 20
+     - bank, top
+     - make signoff from a clean checkout: bank to GDS and sign-off (OPEN); top stopped at its placement check
+     - bank -38.6 (trial: global route -51.4 with the gates balanced after the macro buffers)
+     - bank -670
+     - bank +4.4
+     - 0 at global route
+     - markers 108, drc 2 (bank)
+     - bank 31,370 die
+     - 38,294 (bank)
