@@ -291,6 +291,21 @@ package attn_stimulus_pkg;
       end
     endfunction
 
+    // Tile for make_rotary_query. Valid tokens of head h score with the sign below[h] and a magnitude
+    // from 2^(e - 127) up to 2^(e - 126), e = level[h], so that m lands a few steps from zero. Padding
+    // tokens score 112 in both heads.
+    function void make_level_tile(bit below [HEADS], int level [HEADS], int count);
+      for (int t = 0; t < TOKENS; t++) begin
+        for (int i = 0; i < VALUE_LENGTH; i++)
+          tile[TOKEN_WORDS * t + i / 8][8 * (i % 8) +: 8] = {1'($urandom), 4'(pick(2, 8)), 3'($urandom)};
+        for (int i = 0; i < KEY_LENGTH - VALUE_LENGTH; i++)
+          tile[TOKEN_WORDS * t + 64 + i / 4][16 * (i % 4) +: 16] = 16'($urandom);
+        for (int h = 0; h < HEADS; h++)
+          tile[TOKEN_WORDS * t + 64][16 * h +: 16] = (t < count) ? {below[h], 8'(level[h]), 7'($urandom)} :
+                                                                   {1'b0, 8'd133, 7'h60};
+      end
+    endfunction
+
     // Tile for make_clamp_query with one non-zero key element per token, so that each score is a single
     // product. Tokens 0 to 7 hold the smallest subnormal (Mk = 1) with the query's sign in every lane,
     // against head 0 exponents of 143 to 147 (146 to 150 in head 1). Their P has its leading one at bit 7

@@ -1070,6 +1070,8 @@ module bukhara_attn_tb;
     int zero_place [VALUE_LENGTH];
     bit zero_mask [VALUE_LENGTH];
     bit high [HEADS];
+    bit below [HEADS];
+    int level [HEADS];
     int count;
 
     power_on_reset();
@@ -1154,6 +1156,22 @@ module bukhara_attn_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       plan.make_clamp_tile();
       plan.send_tile(bank, 16);
+    end
+    plan.send_finish();
+
+    // Maxima a few steps from zero. In head 0 every bank ends below zero, nw highest at m = -1, which the
+    // result carries as M. In head 1 only sw ends above zero (m = 1), and the other banks' rows enter the
+    // sum scaled by 2^-2 to 2^-16.
+    plan.make_rotary_query();
+    plan.send_query();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      below[0] = 1'b1;
+      below[1] = bank != 2;
+      level[0] = 127 + bank;
+      level[1] = (bank == 2) ? 126 : 127 + bank;
+      count = (bank == 1) ? 11 : 16;
+      plan.make_level_tile(below, level, count);
+      plan.send_tile(bank, count);
     end
     plan.send_finish();
     wait_idle();
