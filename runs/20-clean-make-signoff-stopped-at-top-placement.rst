@@ -68,6 +68,25 @@ gate (``rtl/clk_gate.sv``), bit 14 of the drained head maximum stuck at 0
 (``rtl/bank_softmax.sv``) and bit 0 of the accumulator's token count stuck at 1 in its row-done
 compare (``rtl/bank_acc.sv``).
 
+The extreme run now ends with a head pair whose maxima lie a few steps from zero: in head 0
+every bank scores below zero, so the merged maximum is -1, and in head 1 only sw ends above
+zero. The stuck bit of the head maximum then fails on the state beat (``bits 63..32 0001bfff
+(expected 0001ffff)``), and the bank's check catches 28 of 30 mutants. The other two were
+traced in simulation and reach no port:
+
+- The inverted gate clock loads score entry 14 at the falling edge inside its write cycle. Its
+  data comes from flops that change only at rising edges, so the stored value is the same, and
+  the entry is never read in the cycle it is written (score writes are 144 cycles apart, and
+  the exp2 sequence reads it three cycles before head 1's weight store writes it). A sweep of 84
+  main resets of one and three cycles across those windows gave port traces equal to the
+  unmutated design's.
+- The early row-done at token 14 pushes a partial row into the shared FP32 unit, which the
+  full row overwrites one cycle later. Its only other effect is a sum request granted five
+  cycles late, in one release cycle of the result port found by a sweep, and nothing reads
+  head 1's state in those cycles.
+
+Both stay listed in the pending list as weaknesses of the tests.
+
 Trials on this run's bank
 -------------------------
 
