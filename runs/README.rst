@@ -216,3 +216,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - markers 108, drc 2 (bank)
      - bank 31,370 die
      - 38,294 (bank)
+   * - 21
+     - bank, top
+     - make signoff from a clean checkout: both levels to GDS, sign-off in every mode and corner, own checks
+     - bank -55.6, top +1.7; flat -50.2
+     - bank -901, top 0
+     - bank +6.5 (FF); top +1.0 (FF), -0.7 in shift; flat -35.5 (shift, FF)
+     - 0 at both global routes
+     - markers 58 / 98, drc 0 / 6
+     - bank 31,370 die, top 152,547 die
+     - 38,259 / 45,289

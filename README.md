@@ -4,9 +4,9 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 ![Routed top level](runs/pictures/bukhara_attn_route.png)
 
-The picture shows the routed top level (run 19): the four bank partitions, mirrored so that their pins face the 64.8 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
+The picture shows the routed top level (run 21): the four bank partitions, mirrored so that their pins face the 64.8 um spine, the two staging macros in the middle of the spine, and the merge, intake and output logic around them. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** In run 19 both levels went through detailed routing (twelve iterations), the ECO and final stages and GDS, and `signoff run` judged each in every mode and corner. The bank's setup misses by 38.6 ps on 32 endpoints of the lanes' product path, and the top's hold by 14.4 ps on 11 to 23 bank-to-merge endpoints. The router left 108 markers in the bank and 64 at the top, each beside one macro's read data pins, and they stand in the GDS as routing, drc and lvs misses. The figures come from commit `7555552` (flow) with the RTL of `60ffb95`, run stage by stage on one build folder; the top's tree read run 18's routed bank timing views. `make signoff` has not been run from a clean checkout.
+**Status: not signed off.** Run 21 was one `make signoff` from a clean checkout of commit `23adcb9`: both levels from synthesis to GDS, `signoff run` on each in every mode and corner, and the own checks, in about three and a half hours at 12 threads. Both verdicts are SIGNOFF FAIL with 20 checks passing at each level. The bank's setup misses by 55.6 ps on 32 endpoints of the lanes' product path. The top meets setup (+1.7 ps) and func and mbist hold, and misses hold in shift by 0.7 ps on one endpoint. The router left 58 markers in the bank and 98 at the top, each beside one macro's read data pins, and they stand in the GDS as routing, drc and lvs misses. Slew misses at both levels, one bank clock pin over its slew limit and one unbounded scan path into the APB domain are the other misses. Every figure below comes from run 21 unless its row names another run. Commits after `23adcb9` change only the testbench (one more head pair in the extreme run), records and documents.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Four changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate) and one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18).
 
@@ -14,26 +14,26 @@ The picture shows the routed top level (run 19): the four bank partitions, mirro
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS (bank) | 1.111 ns | -38.6 ps in func and mbist, 32 endpoints, `u_lanes/lane_score` to `product5` | 19 |
-| Main clock, setup at SS (top) | 1.111 ns | +10.1 ps; `scan_in` is a false path outside shift, with the scan-enable check as its reason | 19 |
-| Hold | 8 ps uncertainty | bank met (+4.4 ps at FF); top -14.4 ps at SS and -13.1 ps at FF (10 to 23 endpoints, bank part_ outputs into the merge) | 19 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack fails, clocks fails only on a pending row that is now met; routing, drc, lvs and electrical open | 19 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack (hold) fails, electrical fails only on pending rows that are now met; crossings (scan_in into the banks), routing, drc, lvs and levels open | 19 |
+| Main clock, setup at SS (bank) | 1.111 ns | -55.6 ps in func and mbist, 32 endpoints, `u_lanes/lane_score` to `product5`, and -53.1 ps on `u_acc/feed_value` | 21 |
+| Main clock, setup at SS (top) | 1.111 ns | +1.7 ps; `scan_in` is a false path outside shift, with the scan-enable check as its reason | 21 |
+| Hold | 8 ps uncertainty | bank met (+6.5 ps at FF); top met in func and mbist (+1.0 ps at FF), -0.7 ps at SS in shift on one scan path | 21 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; clocks fails on one clock pin (63.2 ps at TT against 60 ps), drc only on a pending row that is now met; routing, lvs, slack and electrical open | 21 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (69 slew pins) and constrained (a scan path into the APB domain) fail, crossings only on a pending row that is now met; routing, drc, lvs, slack and levels open | 21 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 18 (bench workload) |
 | BIST run length | under 40,000 cycles | 5,185 | 18 (bench mbist) |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 18 (own check) |
-| Bank utilization | 54% of die area | 55.8% on the routed 226.0 x 138.8 um outline | 19 |
+| Bank utilization | 54% of die area | 55.8% on the routed 226.0 x 138.8 um outline | 21 |
 | Channels between banks | at most 12 um | 10.8 um | 11 |
-| SLVT share | at most 35% | bank 24.4%, top 26.8% of the routed cells | 19 (own check) |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 613 to 614 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 19 (own check) |
-| Port register skew | as the port budgets allow | bank 39.7 ps; top 24.2 ps | 19 |
-| Macro clock lead | about 50 ps ahead of the registers | bank macros 59.1 ps ahead to 3.1 ps behind the registers' mean at SS | 19 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.262% VDD, 0.183% VSS; top 1.074% VDD, 1.018% VSS; together 1.336% and 1.201% | 19 |
-| Macro path setup slack | 60 ps with BIST and scan | bank worst 231.2 ps over 13 macros, top worst 510.5 ps over the 2 staging macros | 19 (own check) |
-| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, -71.3 ps and +10.6 ps at FF; top: 0 overflow, -9.5 ps and +10.0 ps at FF | 19 |
-| Flat timing | reported in every mode at SS and FF | setup -33.4 ps at SS in func and mbist (120 endpoints); hold -41.5 ps at SS and -25.7 ps at FF in every mode; every session fails | 19 (own check) |
-| Cells | about 26,000 per bank, 16,000 spine | bank 38,294 and top 45,696 placed after routing | 19 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7%, branches 99.2% over the bank's code; mutants pass at both levels (90% and 100% of control mutants in the bank), with one survivor that no input found reaches (signoff/pending) | 19 |
+| SLVT share | at most 35% | bank 24.1%, top 27.3% of the routed cells | 21 (own check) |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 613 to 614 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 21 (own check) |
+| Port register skew | as the port budgets allow | bank 29.0 ps; top 22.4 ps | 21 |
+| Macro clock lead | about 50 ps ahead of the registers | bank macros 65.6 ps to 2.0 ps ahead of the registers' mean at SS | 21 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.261% VDD, 0.184% VSS; top 1.095% VDD, 1.051% VSS; together 1.356% and 1.235% | 21 |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 289.1 ps over 13 macros, top worst 512.5 ps over the 2 staging macros | 21 (own check) |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, -51.4 ps and +12.0 ps at FF; top: 0 overflow, -2.2 ps and +6.2 ps at FF | 21 |
+| Flat timing | reported in every mode at SS and FF | func and mbist: setup -50.2 ps at SS (108 endpoints), hold met; shift: hold -0.7 ps at SS and -35.5 ps at FF (2 endpoints); func and mbist at FF pass | 21 (own check) |
+| Cells | about 26,000 per bank, 16,000 spine | bank 38,259 and top 45,289 placed after routing | 21 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7%, branches 99.2% over the bank's code; mutants pass at both levels (93% and 100% of control mutants in the bank with the added head pair), with three survivors listed in signoff/pending | 21, bank mutants after run 20 |
 
 ## What is closed and what is open
 
@@ -42,21 +42,21 @@ Closed:
 - Specification, interface and design review (doc/).
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with four changes since for reports and a failing test.
-- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, one survivor listed (run 19). Gate-level simulation passes on the routed netlists of both levels (run 19).
-- Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner.
-- Both levels routed to GDS and judged by `signoff run` in every mode and corner (run 19), with flat timing across both levels. The mbist setup miss, the top's setup, slew and capacitance misses, the bank's output setup and clock slew, and the top's M7 width violations are gone.
-- Static IR drop: bank 0.262%, top 1.074%, 1.336% together against 2% (run 19).
-- Macro paths keep at least 231.2 ps of setup slack in func, the scan chains shift every bit at both levels, and the SLVT share is 24.4% and 26.8% (run 19).
+- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels. Gate-level simulation passes on the routed netlists of both levels (run 21).
+- Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
+- `make signoff` from a clean checkout builds both levels to GDS, runs `signoff run` on each in every mode and corner, and runs the own checks (run 21, about three and a half hours at 12 threads). Run 20 had stopped at the top's placement check, which now lets the `scan_in` false path through.
+- Top setup (+1.7 ps) and func and mbist hold at the top are met, now that the top's tree is balanced on the routed bank's own views. The crossing check accepts `scan_in` outside shift, with the scan-enable check as its reason.
+- Static IR drop: bank 0.261%, top 1.095%, 1.356% together against 2% (run 21).
+- Macro paths keep at least 289.1 ps of setup slack in func, the scan chains shift every bit at both levels, the scan enables are held, the merge latency is 9 cycles, the four-state reset passes and the SLVT share is 24.1% and 27.3% (run 21).
 - The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08 and the commits that add them).
 
 Open (each listed in signoff/pending with its figure):
 
-- Detailed routing to zero markers: 108 in the bank beside u_acc0's read data pins and 64 at the top beside u_stage0's, after twelve iterations. The drc (2 and 17) and lvs (7 and 13 shorts) misses follow from them.
-- Bank setup -38.6 ps on the lanes' product path, and slew (127 pins at SS). An ECO repair on a copy took setup to +11.5 ps with 142 cells, but its detailed route was stopped by the memory limit, so the ECO repair stays off.
-- Top hold -14.4 ps on the bank-to-merge paths; the tree was balanced on run 18's routed bank views, not on this bank's.
-- The crossing check takes the 32 `scan_in` bits into the banks for asynchronous inputs since `scan_in` became a false path outside shift.
-- Flat timing fails in every session (setup -33.4 ps, hold -41.5 ps), the macro clock lead is off plan, one mutant survives in the lanes' leading-zero count, and cell counts are above the plan's estimates.
-- `make signoff` has not been run from a clean checkout. Its targets are now file targets, so that it builds each stage of both levels once.
+- Detailed routing to zero markers: 58 in the bank beside u_acc0's read data pins and 98 at the top beside u_stage0's, after twelve iterations. The drc (0 and 6) and lvs (9 and 11 shorts) misses follow from them.
+- Bank setup -55.6 ps on the lanes' product path, and slew at both levels (179 bank pins and 69 top pins at SS). The ECO repair fixes setup and slew on its own estimates, but its incremental route left 774 markers after three iterations against the first route's 108 (run 20), so it stays off.
+- One bank clock pin at 63.2 ps slew at TT against 60 ps, and the top's hold in shift, -0.7 ps on one scan path.
+- A scan path from the main domain into the SI pin of an APB flop has no bound in func and mbist.
+- Flat timing fails in four of six sessions (setup -50.2 ps at SS in func and mbist, hold -35.5 ps at FF in shift), the macro clock lead is off plan, three mutants survive that no input found reaches, and cell counts are above the plan's estimates.
 
 ## Tools
 
