@@ -142,12 +142,22 @@ proc release {net} {
   }
 }
 
+# A net without wires (new from the repair, or routed again) is routed in this session like a
+# free one, and both kinds stay free in every later session: held, a net that this session routed
+# would turn into fixed shapes, whose markers against other fixed shapes (a supply via stack, a
+# macro's obstruction) the router neither reports nor repairs. Run 26 left 8 such spacing
+# violations, on nets that the first session had routed.
+set routed_here {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} { continue }
+  if {[$net isSpecial]} { continue }
+  if {[$net getWire] eq "NULL" || [dict exists $free [$net getName]]} {
+    lappend routed_here [$net getName]
+    continue
+  }
   hold $net
 }
 set held [dict keys $held_wires]
-puts "[llength $held] nets held, [dict size $free] nets free"
+puts "[llength $held] nets held, [dict size $free] nets free, [llength $routed_here] nets routed in this session"
 
 # DETAILED ROUTE
 # Pin access was found in eco.tcl with every net still regular: here the router crashed while
@@ -165,8 +175,8 @@ odb::dbNet_destroy $holder
 
 # NETS FOR THE NEXT ROUTE
 # The router can stop on a pin that it finds no access point for (DRT-1231), even on a net that
-# the repair left alone. That net is routed again without its wires. A held net that is named in
-# a remaining marker is left free in the next route.
+# the repair left alone. That net is routed again without its wires. A net that is named in a
+# remaining marker, held or not, is left free in the next route.
 set next {}
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
@@ -181,15 +191,17 @@ if {$failed} {
   set handle [open $reports/eco_drc.rpt]
   foreach source [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]] {
     set name [string range $source 4 end]
-    if {$name in $held} {
+    if {$name in $held || $name in $routed_here} {
       lappend next "free $name"
     }
   }
   close $handle
 }
 if {[llength $next] > 0 && !$::env(ECO_ROUTE_LAST)} {
-  foreach name [dict keys $free] {
-    lappend next "free $name"
+  foreach name $routed_here {
+    if {"again $name" ni $next && "free $name" ni $next} {
+      lappend next "free $name"
+    }
   }
 }
 set handle [open $::env(ECO_ROUTE_NETS) w]
@@ -201,6 +213,10 @@ if {[llength $next] > 0 && !$::env(ECO_ROUTE_LAST)} {
   exit
 }
 
+# Markers left after the last session stay in the database for the sign-off's routing check.
+if {[llength $next] > 0} {
+  puts "ECO route: markers remain after the last session on [llength $next] nets"
+}
 # The router leaves a net that has no guides unrouted and reports no marker for it.
 if {![design_is_routed -verbose]} {
   write_db $build/5_3_eco_failed.odb
