@@ -108,17 +108,19 @@ export ROUTE_SLACK_LIMIT  = 170
 # remaining markers. Run 21 stopped at the twelfth with 58 markers beside u_acc0's read pins,
 # after an iteration of 73 seconds that had removed 68.
 export DROUTE_END_ITERATION = 29
-# With ECO_REPAIR = 1 the ECO stage mends slew and capacitance on the extracted routes, repairs
-# on estimates, and reroutes only the changed nets around the held ones. On run 25's routed bank
-# it changed 107 nets and left no slew violator at SS, TT or FF (12, 2 and 1 before), setup +8.3
-# ps at SS, hold +10.0 ps at FF, no LVS short and no DRC error in the deck's 65 sampled windows.
-# Sign-off still found 8 new spacing violations beside changed nets (M3 of net7356 to VDD, M2 of
-# u_query/_029_ to u_latent3's macro), so the repair stays off until they are gone.
-export ECO_REPAIR ?= 0
-# Each ECO route session ends with the iteration numbered 4. On run 25's bank the markers went
-# 315, 45, 40, 29, 29, and those left stand against held nets, which only the next session frees.
-# The next iteration works on larger tiles, and took the router from 9.4 to 13.3 GB.
-export ECO_DROUTE_END_ITERATION = 4
+# The ECO stage mends slew and capacitance on the extracted routes, repairs on estimates, mends
+# what hold the repair leaves at the endpoint, and reroutes only the changed nets around the held
+# ones. On run 25's routed bank it changed 107 nets and left no slew violator at SS, TT or FF
+# (12, 2 and 1 before), setup +8.1 ps at SS and hold +10.1 ps at FF (run 27's trial).
+# Run 26's 8 spacing violations came from nets that a route session had routed and the next one
+# held as fixed shapes, whose markers against a supply via stack or a macro the router neither
+# reports nor repairs; those nets now stay free.
+export ECO_REPAIR ?= 1
+# Each ECO route session ends with the iteration numbered 15. Ended at the fifth, run 27's trial
+# kept 11 markers through four sessions; the stubborn-tile iterations from the sixth on took a
+# session from 10 to 1, and the next session, with the held nets around the marker free, to 0.
+# A session took 7.3 to 9.2 GB at six threads.
+export ECO_DROUTE_END_ITERATION = 15
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -130,11 +130,11 @@ export ROUTE_SLACK_LIMIT  = 60
 # remaining markers. Run 21 stopped at the twelfth with 98 markers beside u_stage0's read pins,
 # and each late iteration took about two minutes and still removed some.
 export DROUTE_END_ITERATION = 29
-# The ECO stage's repair (ECO_REPAIR = 1, described for the bank) has not been run on the top's
-# routed database, so the stage only renames the nets for extraction and keeps that database.
-export ECO_REPAIR ?= 0
-# Each ECO route session ends with the iteration numbered 4, as in the bank.
-export ECO_DROUTE_END_ITERATION = 4
+# The ECO stage as in the bank. On run 25's top, repair_timing -hold inserted nothing, and the
+# stage's endpoint mending took res_ready to u_result/read_pointer[5] from -7.2 to +2.5 ps at FF
+# with a delay cell, keeping 34.5 ps of setup at SS (run 27's trial).
+export ECO_REPAIR ?= 1
+export ECO_DROUTE_END_ITERATION = 15
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -268,6 +268,63 @@ repair_timing -setup -setup_margin 20
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 12
+
+# HOLD AT THE ENDPOINT
+# repair_timing -hold backs a buffer out when the driver's slew rises or the design's worst
+# setup slack, anywhere, falls below zero. On a routed net the buffer's nets are estimated from
+# placement while the rest keep their extracted parasitics, so the first test trips easily: on
+# run 25's top it inserted nothing, and res_ready to u_result/read_pointer[5] stayed at -7.2 ps at
+# FF with 65.8 ps of setup at SS. What the repair leaves under ECO_HOLD_TARGET is mended at the
+# endpoint: a delay cell in front of the data pin, grown one size at a time until hold reaches
+# the target, as long as the pin's setup at SS keeps ECO_SETUP_FLOOR. A cell that takes setup
+# under the floor is taken out again, and the endpoint is left as the repair left it.
+set hold_target 5.0
+set setup_floor 20.0
+set hold_cells [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {lindex [get_lib_cells ${name}_ASAP7_75t_R] 0}]
+proc take_out_hold_cell {name pin} {
+  set in_net [get_nets -of_objects [get_pins $name/A]]
+  set out_net [get_nets -of_objects [get_pins $name/Y]]
+  disconnect_pin $out_net $pin
+  delete_instance $name
+  delete_net $out_net
+  connect_pin $in_net $pin
+}
+set endpoint_cells 0
+set mended {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1]
+  set progress 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set pin_name [get_full_name $pin]
+    if {[dict exists $mended $pin_name] || [get_property $pin is_port]} { continue }
+    dict set mended $pin_name 1
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDefUnits]
+    set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+      -buffer_name eco_hold_[incr endpoint_cells] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    set name [get_full_name $cell]
+    set size 0
+    while {[get_property $pin slack_max] >= $setup_floor && [get_property $pin slack_min] < $hold_target
+           && $size < [llength $hold_cells] - 1} {
+      replace_cell [get_cells $name] [lindex $hold_cells [incr size]]
+    }
+    if {[get_property $pin slack_max] < $setup_floor} {
+      if {$size == 0} {
+        take_out_hold_cell $name $pin
+        puts [format "endpoint hold: %s left at %.1f ps, no delay cell fits its setup" $pin_name \
+          [get_property $pin slack_min]]
+        continue
+      }
+      replace_cell [get_cells $name] [lindex $hold_cells [incr size -1]]
+    }
+    incr progress
+    puts [format "endpoint hold: %s %s, hold %.1f ps, setup %.1f ps" $pin_name \
+      [get_name [lindex $hold_cells $size]] [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  if {!$progress} { break }
+}
 set_dont_use $delay_cells
 rename design_is_routed {}
 rename routed_design_check design_is_routed

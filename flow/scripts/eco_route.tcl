@@ -32,6 +32,7 @@ set handle [open $::env(ECO_ROUTE_NETS)]
 foreach line [split [read $handle] "\n"] {
   if {![regexp {^(free|again) (.+)$} $line -> action name]} { continue }
   set net [$block findNet $name]
+  if {$net eq "NULL"} { error "$::env(ECO_ROUTE_NETS) names net $name, which the database does not have" }
   if {$action eq "again" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -149,7 +150,7 @@ proc release {net} {
 # violations, on nets that the first session had routed.
 set routed_here {}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
+  if {[$net isSpecial] || [$net getName] eq "eco_held_wires"} { continue }
   if {[$net getWire] eq "NULL" || [dict exists $free [$net getName]]} {
     lappend routed_here [$net getName]
     continue
@@ -188,14 +189,50 @@ if {$failed} {
     lappend next "again [$net getName]"
   }
 } else {
+  # The marker report escapes a bus bit's brackets (acc_rdata\[98\]), which the database may not.
+  # Read that way unchanged, such a net stayed held in run 27's trial and kept two shorts.
   set handle [open $reports/eco_drc.rpt]
-  foreach source [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]] {
+  set report [read $handle]
+  close $handle
+  set marked {}
+  foreach source [lsort -unique [regexp -all -inline {net:\S+} $report]] {
     set name [string range $source 4 end]
-    if {$name in $held || $name in $routed_here} {
-      lappend next "free $name"
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} { error "marker names net $name, which the database does not have" }
+    if {![$net isSpecial]} {
+      dict set marked [$net getName] 1
     }
   }
-  close $handle
+  # A marker against a fixed shape (a supply via stack, a macro's obstruction) stood through
+  # fifteen iterations and a reroute from scratch when every net beside it was held. The held
+  # nets whose guides come within a micron of a marker are therefore left free with it.
+  set reach [expr {[$block getDefUnits]}]
+  set boxes {}
+  foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] sign {-1 -1 1 1} {
+      expr {round($value * [$block getDefUnits]) + $sign * $reach}
+    }]
+  }
+  if {[llength $boxes] == 0 && [llength $marked] > 0} { error "markers without a readable bbox in $reports/eco_drc.rpt" }
+  dict for {name guides} $held_guides {
+    foreach guide $guides {
+      lassign $guide layer via_layer gx1 gy1 gx2 gy2
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$gx1 <= $bx2 && $gx2 >= $bx1 && $gy1 <= $by2 && $gy2 >= $by1} {
+          dict set marked $name 1
+          break
+        }
+      }
+      if {[dict exists $marked $name]} { break }
+    }
+  }
+  foreach name [dict keys $marked] {
+    lappend next "free $name"
+  }
 }
 if {[llength $next] > 0 && !$::env(ECO_ROUTE_LAST)} {
   foreach name $routed_here {
