@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-Both levels are synthesized by OpenROAD-flow-scripts and then built by our own Tcl stages in
+Both levels are synthesized by OpenROAD-flow-scripts and then built by the project's own Tcl stages in
 OpenROAD. The bank (``attn_bank``) is a hardened partition, and the top (``bukhara_attn``) places
 one bank abstract four times around the spine. Every stage reads the database of the stage before
 it from ``build/<level>/`` and saves its own, so a stage can be rerun alone.
@@ -231,8 +231,7 @@ Bank port budgets
 -----------------
 
 Every bank input is registered at its pin and every output comes straight from a register, so
-each boundary path is one register in the spine, a wire and one register in the bank. We split
-the period at the bank's pin from these figures (slow corner, 5% derate included):
+each boundary path is one register in the spine, a wire and one register in the bank. The period is split at the bank's pin from these figures (slow corner, 5% derate included):
 
 - Period 1,111 ps less 33 ps of setup uncertainty leaves 1,078 ps.
 - Clock to output of a DFFHQN at about 10 fF is 65 ps, and setup is 15 ps.
@@ -243,7 +242,7 @@ the period at the bank's pin from these figures (slow corner, 5% derate included
   core margin 1.1 and the pins' top end at 98.3 um), and the spine is 58 um wide, so the longest
   wire from a spine register to a bank pin is about 160 um. On M6 and M7 (about 12 ohm/um and
   0.16 fF/um) with one buffer and two repeaters that is about 105 ps.
-- The trees of the two levels are balanced at the top. We allow 100 ps of skew between the
+- The trees of the two levels are balanced at the top. They allow 100 ps of skew between the
   spine's registers and the bank's.
 
 .. list-table::
@@ -444,6 +443,13 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   net keeps its extracted parasitics. The resizer is told that the design is not routed, since
   with the incremental router started it stopped on a routed net (RSZ-0074) and without it
   crashed in ``makeBufferedNetGroute``.
+* What hold the repair leaves under 5 ps is mended at the endpoint: a delay cell (``HB1xp67`` to
+  ``HB4xp67``) in front of the data pin, grown one size at a time while the pin keeps 20 ps of
+  setup at SS, and taken out again if even the smallest breaks that. ``repair_timing -hold``
+  backs a buffer out when the driver's slew rises or the design's worst setup slack falls below
+  zero anywhere, and a buffer's nets, estimated from placement beside extracted ones, trip the
+  first test easily: on run 25's top it inserted nothing, and ``res_ready`` to
+  ``u_result/read_pointer[5]`` stayed at -7.2 ps at FF with 65.8 ps of setup at SS.
 * New and resized cells are legalized with every other cell locked. A change of threshold
   voltage alone keeps the cell in place and its nets' wires.
 * Only the nets whose pins changed or moved lose their wires. ``global_route`` routes those
@@ -452,8 +458,10 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   stage starts once ``eco`` has ended. In each, every net that kept its wires is held as a
   special net, with a copy of its wires as special boxes, so the router routes around it but
   neither moves it nor routes the whole design again. A session ends with the iteration numbered
-  ``ECO_DROUTE_END_ITERATION`` (4 at both levels). A held net named in a remaining marker, or a
-  net whose pin had no access point (DRT-1231), is routed in the next session, at most four in all.
+  ``ECO_DROUTE_END_ITERATION`` (15 at both levels). A net that a session routed stays free in
+  every later one. Where markers remain, the nets named in them and the held nets whose guides
+  come within 1 um of one are free in the next session, and a net whose pin had no access point
+  (DRT-1231) is routed again without its wires; there are at most four sessions.
 
 The first step is there because ``repair_design`` judges a net by its placement estimate, which a
 routed detour leaves far short. On run 25's routed bank, ``latent_wdata[168]`` had 161 um of wire
@@ -462,9 +470,9 @@ between pins 70 um apart, and ``net5685`` and ``u_fill/net5400`` had 200 and 214
 slew where the estimates read 99 to 122 ps. The two worst nets, at 407 and 371 ps, hung on INVx1
 drivers whose own output was already at 381 and 349 ps.
 
-We measured the stage on that bank. The last column is the committed stage, judged by sign-off
-(electrical, slack, lvs, routing, drc and clocks), and the two before it were extracted again in
-a session of our own:
+The stage was measured on that bank in run 26. The last column is that run's stage, judged by
+sign-off (electrical, slack, lvs, routing, drc and clocks), and the two before it were extracted
+again in a separate session:
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +594,7 @@ run, which measures ``u_bank_nw`` on the bench's workload. ``make signoff`` ther
 bank before the top. The analysis takes a bank's current into each of its M5 pins at the pin's
 middle. In run 21 each of the four banks drew 81.9 mW (72.2 mW in its 13 macros and 9.6 mW in
 its logic), which is 327.5 mW of the 350.6 mW in the top's analysis, and the top read 1.095% on
-VDD and 1.051% on VSS. We read the power of each bank instance from the top's IR script in the
+VDD and 1.051% on VSS. The power of each bank instance is read from the top's IR script in the
 sign-off output (``ir/VDD.tcl`` and ``ir/VSS.tcl``), where it equals the bank report's
 ``power_mw``. ``make ir-total`` adds the bank's own drop (0.261% and 0.184%), for 1.356% and
 1.235% against 2%.

@@ -1,7 +1,7 @@
 Run 04: the project's own checks on bad inputs
 ==============================================
 
-Each check that the project writes must fail on a bad input. We fed each one such an input once.
+Each check that the project writes must fail on a bad input. Each one was given such an input once.
 
 .. list-table::
    :header-rows: 1

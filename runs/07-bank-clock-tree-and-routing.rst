@@ -1,10 +1,10 @@
 Run 07: bank clock tree and first global routes
 ===============================================
 
-We built the bank's clock tree with ``flow/attn_bank/cts.tcl`` and tried to route with
+The bank's clock tree was built with ``flow/attn_bank/cts.tcl`` and tried to route with
 ``flow/scripts/route.tcl``, at SS and FF together, on copies of the LANES = 4 placement (run 03)
 and on placements of changed floorplans. The tree and the repair work. Global routing did not
-reach zero overflow on any floorplan that we tried, so detailed routing, the GDS, the routed
+reach zero overflow on any floorplan that was tried, so detailed routing, the GDS, the routed
 views and the sign-off run were not started.
 
 Clock tree

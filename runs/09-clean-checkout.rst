@@ -1,7 +1,7 @@
 Run 09: both levels from a clean checkout
 =========================================
 
-We cloned commit cf16d55 into an empty folder, ran ``bash .ci/run`` with an empty HOME, and then ``make place-bukhara_attn check-floorplan-bukhara_attn check-slvt-bukhara_attn`` on the same checkout, at four threads a run. This run is the source of the placement figures in the README. The later commits change only tests, documents and records, not the flow or the RTL.
+Commit cf16d55 was cloned into an empty folder, ``bash .ci/run`` ran with an empty HOME, and then ``make place-bukhara_attn check-floorplan-bukhara_attn check-slvt-bukhara_attn`` ran on the same checkout, at four threads a run. This run is the source of the placement figures in the README. The later commits change only tests, documents and records, not the flow or the RTL.
 
 .. list-table::
    :header-rows: 1

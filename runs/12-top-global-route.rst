@@ -5,7 +5,7 @@ The top's global route (``flow/scripts/grt.tcl``, six threads) ran on the tree o
 
 With a quarter of every layer's tracks kept free, as in the bank, the router entered its extra
 iterations and had not removed the overflow after 23 of them (about 40 minutes), each slower
-than the one before; we stopped it. A trial of two extra iterations on the same database
+than the one before; it was stopped. A trial of two extra iterations on the same database
 (``global_route -allow_congestion``) located the overflow:
 
 .. list-table::

@@ -17,8 +17,8 @@ read far more drop than run 14 had, because each bank's power now came into the 
    fail drop/VSS: 12.597 % (at most 1.5), 88.2 mV at u_bank_sw (114.24, 71.562)
    fail drop/VDD: 11.842 % (at most 1.5), 82.9 mV at u_bank_se (400.026, 71.562)
 
-We rebuilt the grid of that routed top in a scratch copy (``pdngen -ripup``, then the variant,
-then ``scripts/bump_sources.tcl``) and ran ``signoff run --only ir`` on each variant with a copy
+The grid of that routed top was rebuilt in a scratch copy (``pdngen -ripup``, then the variant,
+then ``scripts/bump_sources.tcl``), and ``signoff run --only ir`` ran on each variant with a copy
 of the top's configuration that named the variant's database and feed points. The bank was still
 run 13's placed abstract, with an M5 pin every 5.4 um.
 

@@ -1,8 +1,8 @@
 Run 20: make signoff from a clean checkout, stopped at the top's placement check
 ==============================================================================
 
-We cloned commit ``1cfa77d`` into an empty folder and ran ``make signoff NUM_CORES=12
-SIGNOFF_CORES=10``, the first whole run of the target since each stage became a file target.
+Commit ``1cfa77d`` was cloned into an empty folder, and ``make signoff NUM_CORES=12
+SIGNOFF_CORES=10`` ran in it, the first whole run of the target since each stage became a file target.
 The testbench ran beside the bank's flow, and the bank went from synthesis to its GDS and timing
 views in 68 minutes. ``signoff run`` on the bank then gave SIGNOFF OPEN. The top's placement
 stopped at its own check, so the top's later stages, its sign-off and the own checks did not run.

@@ -1,8 +1,8 @@
 Run 21: make signoff from a clean checkout, both levels to GDS and sign-off
 ===========================================================================
 
-We cloned commit ``23adcb9`` into an empty folder and ran ``make signoff NUM_CORES=12
-SIGNOFF_CORES=10``. Against run 20 it carries the top's placement check that lets the scan_in
+Commit ``23adcb9`` was cloned into an empty folder, and ``make signoff NUM_CORES=12
+SIGNOFF_CORES=10`` ran in it. Against run 20 it carries the top's placement check that lets the scan_in
 false path through, the clock gates balanced after the macro clock buffers, the ECO route's
 iteration limit and the crossing entry for ``scan_in``. The run started at 16:38 and the top's
 sign-off ended at 19:45. Both levels were built from synthesis to GDS by ``make`` alone, the
