@@ -523,6 +523,40 @@ below ``u_acc0`` and beside the split nets near ``u_latent2`` and ``u_latent3``.
 29 minutes in all, and the router 9.8 GB at three threads. The repair's session must end before
 them, since the pair reached 14 GB.
 
+Run 26's sign-off still found 8 spacing violations that no session had reported: M3 of
+``net7356`` against VDD's via stack at x 220.3 um, and M2 of ``u_query/_029_`` against
+``u_latent3``'s obstruction. Both nets were new from the repair, so the first session routed
+them, and the second held them as fixed shapes, since a session then freed only the held nets
+named in markers. The router neither reports nor repairs a marker between two fixed shapes. Run
+27 keeps every net that a session routed free in the later ones, reads the marker report's
+escaped bus-bit names (two such nets had stayed held with their shorts), ends each session at
+the fifteenth iteration, whose stubborn-tile passes took one session from 10 markers to 1, and
+frees the held nets whose guides come within 1 um of a marker, which cleared the last one at
+``u_latent4``'s corner. The bank's stages at 12 threads on run 25's routed bank, with the
+committed scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed (run 25)
+     - After the ECO stage (run 27)
+   * - slew violators at SS, TT, FF
+     - 12, 2, 1
+     - 0, 0, 0 (worst 282.9 ps at SS)
+   * - setup at SS, hold at FF
+     - +4.1 ps, +5.6 ps
+     - +9.1 ps, +10.1 ps
+   * - nets changed, cells added
+     - 
+     - 107, 47
+   * - route sessions, markers
+     - 
+     - 315 to 7 (112 nets routed), then 7 to 0 (587 nets free); 733 s, 17.9 GB
+   * - routing, drc, lvs in sign-off
+     - pass
+     - pass
+
 The extracted step sized up 6 drivers (INVx1 to INVx5, for example) and split 6 nets, and
 ``repair_design`` then added 4 buffers and the hold repair 34 (35 in the last column). A resized driver's net loses its
 wires, so the repair estimates it from placement. Timed on its old detour instead, the path from

@@ -276,3 +276,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 0 router markers; 8 spacing violations in the routing check
      - 
      - 
+   * - 27
+     - bank, top
+     - ECO stage on copies of run 25's routed levels; the bank's at 12 threads with the committed scripts
+     - bank +9.1
+     - 0
+     - bank +10.1 (FF); top trial +2.5 (FF) at the ECO stage
+     - 
+     - bank 0 router markers; routing, drc and lvs pass
+     - 
+     - 
