@@ -121,6 +121,11 @@ export ECO_REPAIR ?= 1
 # session from 10 to 1, and the next session, with the held nets around the marker free, to 0.
 # A session took 7.3 to 9.2 GB at six threads.
 export ECO_DROUTE_END_ITERATION = 15
+# The bank's hold is repaired by the resizer (35 HB4xp67 cells on run 25's bank, each counted),
+# and the route sessions may free every held net beside a marker: on run 25's bank that freed 587
+# and setup stayed at +9.1 ps at SS (run 27).
+export ECO_HOLD_REPAIR = resizer
+export ECO_KEEP_SLACK  = 0
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

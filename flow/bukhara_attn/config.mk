@@ -135,6 +135,11 @@ export DROUTE_END_ITERATION = 29
 # with a delay cell, keeping 34.5 ps of setup at SS (run 27's trial).
 export ECO_REPAIR ?= 1
 export ECO_DROUTE_END_ITERATION = 15
+# At the top the resizer's hold repair left 257 uncounted HB4xp67 cells, and a freed 48-pin net
+# cost 26.5 ps of setup (run 27's trial), so hold is mended at the endpoint alone, and the nets of
+# every path within 50 ps of a setup miss are freed only where a marker names them.
+export ECO_HOLD_REPAIR = endpoint
+export ECO_KEEP_SLACK  = 50
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.
 export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

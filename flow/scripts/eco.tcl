@@ -267,7 +267,14 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 12
+# ECO_HOLD_REPAIR = endpoint leaves hold to the mending below. On run 25's top the resizer's hold
+# repair tried each of 264 endpoints under its margin, backed every buffer out by its own count,
+# and still left 257 HB4xp67 cells in the netlist, which took 520 more nets into the route.
+if {$::env(ECO_HOLD_REPAIR) eq "resizer"} {
+  repair_timing -hold -hold_margin 12
+} elseif {$::env(ECO_HOLD_REPAIR) ne "endpoint"} {
+  error "ECO_HOLD_REPAIR must be resizer or endpoint"
+}
 
 # HOLD AT THE ENDPOINT
 # repair_timing -hold backs a buffer out when the driver's slew rises or the design's worst
@@ -326,6 +333,28 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$progress} { break }
 }
 set_dont_use $delay_cells
+
+# NETS KEPT BY THE ROUTE
+# The route sessions free the held nets beside a remaining marker, and the router routes a
+# freed net again without regard to timing. On run 25's top a 48-pin net of u_result so freed
+# came back with 194 ps of slew where it had 135, and the output res_data[87] fell from +12.1 to
+# -14.4 ps at SS. The nets of every path within ECO_KEEP_SLACK of a setup miss at SS are
+# therefore listed for eco_route.tcl, which frees them only when a marker names them.
+set kept {}
+if {$::env(ECO_KEEP_SLACK) > 0} {
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_KEEP_SLACK) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL"} { dict set kept [$net getName] 1 }
+    }
+  }
+}
+set handle [open $reports/eco_kept_nets.txt w]
+puts -nonewline $handle [join [dict keys $kept] "\n"]
+close $handle
+puts "[dict size $kept] nets on paths within $::env(ECO_KEEP_SLACK) ps of a setup miss kept by the route"
 rename design_is_routed {}
 rename routed_design_check design_is_routed
 report_corner_slack $reports/eco_repaired.txt

@@ -208,7 +208,8 @@ if {$failed} {
   }
   # A marker against a fixed shape (a supply via stack, a macro's obstruction) stood through
   # fifteen iterations and a reroute from scratch when every net beside it was held. The held
-  # nets whose guides come within a micron of a marker are therefore left free with it.
+  # nets whose guides come within a micron of a marker are therefore left free with it, except
+  # those that eco.tcl kept for timing (eco_kept_nets.txt).
   set reach [expr {[$block getDefUnits]}]
   set boxes {}
   foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
@@ -217,7 +218,14 @@ if {$failed} {
     }]
   }
   if {[llength $boxes] == 0 && [llength $marked] > 0} { error "markers without a readable bbox in $reports/eco_drc.rpt" }
+  set handle [open $reports/eco_kept_nets.txt]
+  set kept {}
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} { dict set kept $name 1 }
+  }
+  close $handle
   dict for {name guides} $held_guides {
+    if {[dict exists $kept $name]} { continue }
     foreach guide $guides {
       lassign $guide layer via_layer gx1 gy1 gx2 gy2
       foreach box $boxes {
