@@ -443,6 +443,8 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   net keeps its extracted parasitics. The resizer is told that the design is not routed, since
   with the incremental router started it stopped on a routed net (RSZ-0074) and without it
   crashed in ``makeBufferedNetGroute``.
+* With ``ECO_HOLD_REPAIR = endpoint`` (the top) the resizer's hold repair is left out: on run 25's
+  top it reported no buffer but left 257 ``HB4xp67`` cells in the netlist (run 27).
 * What hold the repair leaves under 5 ps is mended at the endpoint: a delay cell (``HB1xp67`` to
   ``HB4xp67``) in front of the data pin, grown one size at a time while the pin keeps 20 ps of
   setup at SS, and taken out again if even the smallest breaks that. ``repair_timing -hold``
@@ -460,7 +462,9 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   neither moves it nor routes the whole design again. A session ends with the iteration numbered
   ``ECO_DROUTE_END_ITERATION`` (15 at both levels). A net that a session routed stays free in
   every later one. Where markers remain, the nets named in them and the held nets whose guides
-  come within 1 um of one are free in the next session, and a net whose pin had no access point
+  come within 1 um of one are free in the next session, except the nets of paths within
+  ``ECO_KEEP_SLACK`` of a setup miss at SS (50 ps at the top, none in the bank), which the router,
+  blind to timing, could lengthen; a net whose pin had no access point
   (DRT-1231) is routed again without its wires; there are at most four sessions.
 
 The first step is there because ``repair_design`` judges a net by its placement estimate, which a

@@ -93,6 +93,32 @@ The bank's stage with the committed scripts
      - routing, drc, lvs, slack and clocks pass; electrical fails only on the slew row of the
        pending list, which had nothing under it and is removed
 
+The top's trial, and what it changed
+------------------------------------
+
+The ECO stage's first trial on run 25's top (resizer hold repair, every neighbour of a marker
+freed) ran through the route, the final stage and sign-off's routing check:
+
+- ``repair_timing -hold`` reported 0 buffers but left 257 ``HB4xp67`` cells in the netlist, each
+  connected, so 533 nets changed where the repair's own moves touched about 20. The route
+  sessions went 615 nets to 8 markers, then 1,310 nets free to 0.
+- Setup at SS after the final extraction was -14.4 ps (10 endpoints, total -134.4 ps), on
+  ``u_result/read_pointer[2]`` through ``u_result/wire9989`` to ``res_data[87]``. No cell of that
+  path changed; the 48-pin net behind ``wire9989`` had been freed beside a marker, and the router
+  brought it back with 194 ps of slew at ``u_result/_4600_/A1`` where run 25's route gave 135 ps
+  (the path: +12.1 ps before, -14.4 ps after).
+
+The top therefore mends hold at the endpoint alone (``ECO_HOLD_REPAIR = endpoint``) and keeps
+the nets of every path within 50 ps of a setup miss at SS out of the neighbour freeing
+(``ECO_KEEP_SLACK = 50``); a marker that names such a net still frees it. The ECO stage on the
+same top then changed 21 nets and added 7 cells (four ``HB1xp67`` in front of
+``u_result/read_pointer[2, 5, 7, 8]``), with hold +5.5 ps at FF and setup +11.8 ps at SS on the
+repair's estimates, and 714 nets kept. The bank keeps the resizer's hold repair and frees every
+neighbour, as measured above, so its views stand.
+
+A clean ``make signoff`` of the commit before this change was started and stopped after eight
+minutes, in the bank's floorplan, when the trial's setup figure came in.
+
 Not run
 -------
 
