@@ -124,6 +124,7 @@ export ECO_DROUTE_END_ITERATION = 15
 # The bank's hold is repaired by the resizer (35 HB4xp67 cells on run 25's bank, each counted),
 # and the route sessions may free every held net beside a marker: on run 25's bank that freed 587
 # and setup stayed at +9.1 ps at SS (run 27).
+export ECO_SETUP_REPAIR = 1
 export ECO_HOLD_REPAIR = resizer
 export ECO_KEEP_SLACK  = 0
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.

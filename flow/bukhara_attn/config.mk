@@ -137,7 +137,11 @@ export ECO_REPAIR ?= 1
 export ECO_DROUTE_END_ITERATION = 15
 # At the top the resizer's hold repair left 257 uncounted HB4xp67 cells, and a freed 48-pin net
 # cost 26.5 ps of setup (run 27's trial), so hold is mended at the endpoint alone, and the nets of
-# every path within 50 ps of a setup miss are freed only where a marker names them.
+# every path within 50 ps of a setup miss are freed only where a marker names them. The top's
+# setup is left as routed: a repair on the flow's own extraction, about 9 ps more pessimistic
+# than the sign-off's at the result port, rerouted u_result's nets and lost 14 to 19 ps in both
+# of run 27's trials.
+export ECO_SETUP_REPAIR = 0
 export ECO_HOLD_REPAIR = endpoint
 export ECO_KEEP_SLACK  = 50
 # The filler placer keeps each threshold voltage's implant: every Vt needs its own fillers.

@@ -264,7 +264,13 @@ puts "[dict size $limited_nets] nets within [expr {round(100 * $limit_margin)}]%
 rename design_is_routed routed_design_check
 proc design_is_routed {args} { return 0 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20
+# ECO_SETUP_REPAIR = 0 (the top) leaves setup as routed. The top's own extraction reads about
+# 9 ps less setup than the sign-off's (run 25: -4.4 ps here, +4.9 ps in sign-off), so a repair to
+# 20 ps of margin took the result port's paths on, and in both of run 27's trials the rerouted
+# u_result nets came back slower: -14.4 and -18.7 ps after the final extraction.
+if {$::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 20
+}
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 # ECO_HOLD_REPAIR = endpoint leaves hold to the mending below. On run 25's top the resizer's hold
