@@ -443,6 +443,9 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   net keeps its extracted parasitics. The resizer is told that the design is not routed, since
   with the incremental router started it stopped on a routed net (RSZ-0074) and without it
   crashed in ``makeBufferedNetGroute``.
+* With ``ECO_SETUP_REPAIR = 0`` (the top) the setup repair is left out: the top's own extraction
+  reads about 9 ps less than the sign-off's at the result port, and in run 27's trials the
+  repair's rerouted ``u_result`` nets came back 14 to 19 ps worse than routed.
 * With ``ECO_HOLD_REPAIR = endpoint`` (the top) the resizer's hold repair is left out: on run 25's
   top it reported no buffer but left 257 ``HB4xp67`` cells in the netlist (run 27).
 * What hold the repair leaves under 5 ps is mended at the endpoint: a delay cell (``HB1xp67`` to

@@ -116,8 +116,18 @@ same top then changed 21 nets and added 7 cells (four ``HB1xp67`` in front of
 repair's estimates, and 714 nets kept. The bank keeps the resizer's hold repair and frees every
 neighbour, as measured above, so its views stand.
 
-A clean ``make signoff`` of the commit before this change was started and stopped after eight
-minutes, in the bank's floorplan, when the trial's setup figure came in.
+That second trial's route went 103 nets to 1 marker, then 201 free to 0, but setup after the
+final extraction was -18.7 ps (10 endpoints), again from ``u_result/read_pointer[2]`` through
+``wire9989`` to the result port (``res_data[73]``, 109.1 ps on the wire to ``u_result/_4645_``
+where the routed top had 88.2 ps to its twin). The setup repair itself had taken those paths
+on: the flow's own extraction reads the routed top at -4.4 ps (res_data[79]) where sign-off read
++4.9 ps on the same layout, so a repair to 20 ps of margin works on the result port's nets, and
+their reroute lost more than the repair's estimates gained. The top now leaves setup as routed
+(``ECO_SETUP_REPAIR = 0``); the bank keeps its setup repair, which took it from +4.1 to +9.1 ps.
+
+Clean ``make signoff`` runs of the two commits before this last change were started and
+stopped, after eight and twenty-three minutes, while the bank was still in its floorplan and
+route stages, when each trial's setup figure came in.
 
 Not run
 -------
