@@ -305,12 +305,16 @@ proc take_out_hold_cell {name pin} {
 set endpoint_cells 0
 set mended {}
 for {set pass 0} {$pass < 3} {incr pass} {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1]
-  set progress 0
-  foreach path $paths {
+  # The path ends dangle once a cell goes in, so only the endpoints' names are kept.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    set pin_name [get_full_name $pin]
-    if {[dict exists $mended $pin_name] || [get_property $pin is_port]} { continue }
+    if {![get_property $pin is_port]} { lappend endpoints [get_full_name $pin] }
+  }
+  set progress 0
+  foreach pin_name $endpoints {
+    set pin [get_pins $pin_name]
+    if {[dict exists $mended $pin_name] || [get_property $pin slack_min] >= $hold_target} { continue }
     dict set mended $pin_name 1
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
