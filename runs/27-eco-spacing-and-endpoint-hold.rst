@@ -125,9 +125,15 @@ on: the flow's own extraction reads the routed top at -4.4 ps (res_data[79]) whe
 their reroute lost more than the repair's estimates gained. The top now leaves setup as routed
 (``ECO_SETUP_REPAIR = 0``); the bank keeps its setup repair, which took it from +4.1 to +9.1 ps.
 
-Clean ``make signoff`` runs of the two commits before this last change were started and
-stopped, after eight and twenty-three minutes, while the bank was still in its floorplan and
-route stages, when each trial's setup figure came in.
+The third trial, with the setup repair off, crashed OpenROAD (signal 11) in the endpoint
+mending: the path ends that ``find_timing_paths`` returns dangle once a delay cell goes in. The
+mending now keeps only the endpoints' names. The same trial then mended
+``u_result/read_pointer[2, 5, 7, 8]`` with ``HB1xp67`` cells, changed 14 nets, and read +5.5 ps
+of hold at FF.
+
+Clean ``make signoff`` runs of the three commits before this last change were started and
+stopped, after 8, 23 and 16 minutes, while the bank was still in its early stages, when each
+trial's figure came in.
 
 Not run
 -------
