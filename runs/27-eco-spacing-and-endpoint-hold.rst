@@ -129,7 +129,10 @@ The third trial, with the setup repair off, crashed OpenROAD (signal 11) in the 
 mending: the path ends that ``find_timing_paths`` returns dangle once a delay cell goes in. The
 mending now keeps only the endpoints' names. The same trial then mended
 ``u_result/read_pointer[2, 5, 7, 8]`` with ``HB1xp67`` cells, changed 14 nets, and read +5.5 ps
-of hold at FF.
+of hold at FF. Its route ended at 0 markers in one session (12, then 1, then 0 by the
+fifteenth iteration, 412 s at three threads), and the final extraction read setup -4.4 ps at SS
+and hold +5.4 ps at FF, the routed top's own setup figure unchanged (sign-off had read +4.9 ps
+setup on that layout).
 
 Clean ``make signoff`` runs of the three commits before this last change were started and
 stopped, after 8, 23 and 16 minutes, while the bank was still in its early stages, when each
