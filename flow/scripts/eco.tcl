@@ -242,11 +242,13 @@ if {[dict size $resizes] > 0} {
   }
 }
 
-# insert_buffer crashed without -buffer_name and -net_name.
+# insert_buffer crashed without -buffer_name and -net_name. It gives the buffer and its net the
+# same number, so the two names must differ: Verilog keeps nets and instances in one name space,
+# and the netlist's readers refused a net named like a cell.
 foreach name [dict keys $splits] {
   puts "$name: buffer at [dict get $splits $name]"
   insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_R -location [dict get $splits $name] \
-    -buffer_name eco_split -net_name eco_split
+    -buffer_name eco_split -net_name eco_split_net
 }
 puts "[dict size $limited_nets] nets within [expr {round(100 * $limit_margin)}]% of a limit on the extracted\
   routes: [dict size $resizes] drivers sized up, [dict size $splits] nets split"
