@@ -157,6 +157,7 @@ proc drive_resistance {cell} {
 
 set resizes {}
 set splits {}
+set split_max_loads 4
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name [dict keys $limited_nets] {
   set net [get_nets $name]
@@ -211,7 +212,10 @@ foreach name [dict keys $limited_nets] {
   }
 
   # Long wire
-  if {$slew_limit ne "Inf" && $wire_slew > 0.5 * $slew_limit} {
+  # Only a wire to a few loads is split. A BUFx4f at the loads' centroid carries the whole
+  # fanout, and on the top's u_stage0/_0471_ it left 109 of its 121 loads over the limit, up to
+  # 393 ps (run 28).
+  if {$slew_limit ne "Inf" && $wire_slew > 0.5 * $slew_limit && [llength $loads] <= $split_max_loads} {
     lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
     set load_x 0
     set load_y 0
