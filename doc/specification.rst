@@ -584,7 +584,7 @@ A bank holds 11,539 um2 of macros and, as planned, about 4,000 um2 of cells afte
 
 The die is about 470 um by 300 um. East to west it holds two banks and the spine (210 + 50 + 210 = 470 um). North to south it holds two banks and a channel (140 + 12 + 140 = 292 um), with the rest for the edge pins and the core margin.
 
-The planned size is corrected with LANES at its minimum of 4. In run 25 the routed bank holds 39,690 standard cells and the spine 45,590, so the engine holds 204,350 against the first estimate of about 120,000 (26,000 per bank and 16,000 in the spine). The merge unit holds 31,583 of the spine's cells, 27,876 of them in its eight lanes. The tables count standard cells by instance in the synthesized netlist, the placed database and the routed database of each level. Macros, taps, end caps and fillers are left out, and a buffer that the flow puts inside a unit counts with that unit. ``make cell-tables RUN=<run>`` writes them again from a whole run.
+The planned size is corrected with LANES at its minimum of 4. In run 28 the routed bank holds 39,737 standard cells and the spine 45,595, so the engine holds 204,543 against the first estimate of about 120,000 (26,000 per bank and 16,000 in the spine). The merge unit holds 31,583 of the spine's cells, 27,876 of them in its eight lanes. The tables count standard cells by instance in the synthesized netlist, the placed database and the routed database of each level. Macros, taps, end caps and fillers are left out, and a buffer that the flow puts inside a unit counts with that unit. ``make cell-tables RUN=<run>`` writes them again from a whole run.
 
 .. include:: tables/cells_attn_bank.rst
 

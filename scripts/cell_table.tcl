@@ -31,8 +31,8 @@ proc kind_row {name master_name} {
   if {[string match TIE* $master_name]} { return tie }
   if {[dict exists $::top_cells [string map {\\ {}} $name]]} { return top }
   if {[regexp {^(clkbuf_|clkload[0-9]|delaybuf_)|clock|clk_buffer} $name]} { return clock }
-  if {[regexp {^hold[0-9]+$} $name]} { return hold }
-  if {[regexp {^(wire|load_slew|rebuffer|clone|split|max_length|place)[0-9]*$} $name]} { return repair }
+  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} $name]} { return hold }
+  if {[regexp {^(wire|load_slew|rebuffer|clone|split|max_length|place|eco_split)[0-9]*$} $name]} { return repair }
   if {[regexp {^(input|output)[0-9]+$|_port_buffer[0-9]*$} $name]} { return port }
   if {[regexp {^scan_out_buffer_[0-9]+$} $name]} { return scan }
   return ""
