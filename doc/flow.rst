@@ -436,8 +436,12 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
 
 * Every net within 10% of a slew or capacitance limit on the extracted parasitics is mended
   first. A driver whose own output slew is over a quarter of the limit is sized up within its
-  threshold voltage, and a net whose wire gives over half of the limit gets a buffer halfway
-  between its driver and its loads.
+  threshold voltage, and a net with at most four loads whose wire gives over half of the limit
+  gets a ``BUFx4f`` halfway between its driver and its loads, on a net named ``eco_split_net<n>``.
+  A net with more loads is only sized up, because one buffer at the loads' centroid would carry
+  the whole fanout: on run 28's top it left 109 of the 121 loads of ``u_stage0/_0471_`` at up to
+  393 ps. The buffer's net needs a name of its own because ``insert_buffer`` numbers the buffer
+  and the net alike, and a net named like a cell stopped Yosys on the netlist (run 28).
 * ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` then run with 10%, 20 ps
   and 12 ps of margin. They estimate the nets that they change from placement, and every other
   net keeps its extracted parasitics. The resizer is told that the design is not routed, since
