@@ -139,7 +139,8 @@ scan-shift-bukhara_attn: scan-shift-cells
 # TEST TABLES
 # The chain and fail map tables of doc/tables are written from the routed netlists by
 # `make test-tables`. scan-shift writes them again from the netlists that it shifts and fails on
-# any difference, so a table that no longer matches the layout fails.
+# any difference, so a table that no longer matches the layout fails. The cell tables in the same
+# folder come from make cell-tables and are left out of the comparison.
 TABLE_BUILD = $(SHIFT_BUILD)/tables
 test_tables = python3 scripts/test_tables.py --netlist $(SHIFT_BUILD)/bukhara_attn.v \
   --netlist $(SHIFT_BUILD)/bukhara_attn/attn_bank.v --models $(TEST_CELLS)/asap7sc7p5t_*.v $(TEST_MACROS) \
@@ -149,7 +150,7 @@ scan-shift-tables: scan-shift-bukhara_attn
 	rm -rf $(TABLE_BUILD)
 	$(call test_tables,$(TABLE_BUILD)) > $(SHIFT_BUILD)/tables.log 2>&1 || { tail -5 $(SHIFT_BUILD)/tables.log; false; }
 	tail -2 $(SHIFT_BUILD)/tables.log
-	diff -r doc/tables $(TABLE_BUILD) || { echo "doc/tables differs from the netlists, run make test-tables"; false; }
+	diff -r -x 'cells_*.rst' doc/tables $(TABLE_BUILD) || { echo "doc/tables differs from the netlists, run make test-tables"; false; }
 
 test-tables: SHIFT_BANK_DB = $(BUILD_ROOT)/attn_bank/6_final.odb
 test-tables: SHIFT_TOP_DB = $(BUILD_ROOT)/bukhara_attn/6_final.odb
