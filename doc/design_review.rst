@@ -49,7 +49,7 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - medium
      - A clock gate whose enable flop started at 0 passed no edge during reset, so the synchronous reset never reached the flops behind it. Their random state could commit a write to a random accumulator row in gate-level simulation.
      - The enable of every clock gate includes its domain's synchronized reset.
-     - gate-level simulation of the sign-off run from random and all-ones starts (not run yet). The four-state reset simulation checks the control outputs after reset but does not show this case, because no flop behind a clock gate in this RTL has a reset of its own
+     - gate-level simulation of the routed netlists from random and all-ones starts in the sign-off's gatesim check (run 28, both levels). The four-state reset simulation checks the control outputs after reset but does not show this case, because no flop behind a clock gate in this RTL has a reset of its own
    * - R8
      - medium
      - The 13 macros did not fit the 190 x 150 um bank as arranged. The query macro (84 um) did not fit the 66 um band, and two outer columns left 0.4 um for the pin-side band.
@@ -74,7 +74,7 @@ The last column names the testbench run (workload, mbist, reset_main, reset_apb,
      - medium
      - The 389 ps of the result port seemed to be spent by the clock insertion delay of the south-edge flops.
      - No change of the design. Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels and only the skew of the output flops against the mean counts. The output flops and the replicated read pointer are kept within the port-register skew limit.
-     - port-register skew report of the clock tree run, and sign-off timing (clocks and slack) in every mode, not run yet
+     - port-register skew report of the clock tree run, and sign-off timing (clocks and slack) in every mode (run 28: port registers within 33.9 ps in the bank and 29.3 ps at the top at SS, slack met in every mode)
    * - R13
      - medium
      - The top IR analysis had no current for the four banks, because the top's power table named only the staging macros.

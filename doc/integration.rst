@@ -8,9 +8,11 @@ the top as a block, feeds its M9 mesh at the bump points, and connects its north
 pins. These notes give what that takes: the bank placement, layers, power, clocks and resets,
 port budgets and pin plan, and the figures that are estimates or still open.
 
-The design is not signed off. Every figure below comes from run 25, the last ``make signoff``
-from a clean checkout (commit ``f271324``), unless a row names another run. The open items are
-listed at the end.
+Both levels are signed off in run 28, with SIGNOFF PASS from ``signoff run`` at each level and
+every own check passing. Every figure below comes from run 28 unless it names another run. That
+run built both levels through detailed routing from a clean checkout and the stages from the ECO
+stage on with the release's scripts, as its record says. What remains open is listed at the
+end.
 
 Hand-off files
 ==============
@@ -46,7 +48,7 @@ its own (``handoff/handoff.mk``). The target stops when any input is missing.
 The bank's LEF and Liberty views are also kept in the repository under ``handoff/``. Each begins
 with a comment line that names its target. ``make update-handoff-views`` copies them there from
 ``build/handoff``, and the bank's sign-off compares the committed files with the copies that
-``make signoff`` writes before it. The committed views are those of run 25.
+``make signoff`` writes before it. The committed views are equal to run 28's.
 
 Note that the hand-off SDC files are in ns and fF, as the sign-off writes them, while the
 constraints under ``constraints/`` are in ps. Their port delays carry a ``-reference_pin`` on a
@@ -57,16 +59,16 @@ macros. Their cells (``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_64x2
 empty and must be filled by the memory views of the chip. The make step checks the GDS with
 KLayout and fails if the bank cell is missing or empty, if the bank lacks shapes on any of M1
 to M5 or has any on V5 to M9, if the top does not place it four times in R0, MX, MY and R180,
-or if any cell other than the fakerams is empty. On run 25's GDS it reported:
+or if any cell other than the fakerams is empty. On run 28's GDS it reported:
 
 .. code-block:: text
 
-   attn_bank: (0,0;226.044,138.78) um, 1028619 instances
-     M1 (19/0): 4402222 shapes
-     M2 (20/0): 1209593 shapes
-     M3 (30/0): 1108302 shapes
-     M4 (40/0): 394040 shapes
-     M5 (50/0): 115105 shapes
+   attn_bank: (0,0;226.044,138.78) um, 1028674 instances
+     M1 (19/0): 4401800 shapes
+     M2 (20/0): 1209994 shapes
+     M3 (30/0): 1108461 shapes
+     M4 (40/0): 394120 shapes
+     M5 (50/0): 115190 shapes
    bukhara_attn: 4 instances of attn_bank, orientations ['m0', 'm90', 'r0', 'r180']
    empty cells left as black boxes: fakeram7_64x256, fakeram_256x128, fakeram_256x64
    GDS CHECK PASS
@@ -179,13 +181,13 @@ power over those pins.
    :header-rows: 1
    :widths: 30 17 17 18 18
 
-   * - Figure (run 25, TT workload)
+   * - Figure (run 28, TT workload)
      - Bank
      - Top
      - Sum
      - Limit
    * - power
-     - 82.5 mW
+     - 82.4 mW
      - 352.9 mW
      -
      -
@@ -195,14 +197,14 @@ power over those pins.
      -
      -
    * - VDD drop
-     - 0.346%
-     - 1.399%
-     - 1.745%
+     - 0.345%
+     - 1.401%
+     - 1.746%
      - 2%
    * - VSS drop
-     - 0.314%
-     - 1.176%
-     - 1.489%
+     - 0.313%
+     - 1.175%
+     - 1.488%
      - 2%
 
 The top's power includes the four banks (329.8 mW), so the spine itself draws about 23 mW. The
@@ -230,10 +232,9 @@ Clocks and resets
 Both clocks enter at the north edge. At the top a trunk of ``BUFx12f`` buffers runs down the
 spine to the middle of the four bank clock pins, with a buffer beside each pin, and the spine's
 tree is balanced against the banks' registers through the insertion delay that the bank's views
-give. In run 25 the banks' registers sit 24.1 to 36.1 ps after the spine's mean arrival at SS.
-At SS the banks' port registers are within 18.6 ps of their mean arrival by the flow's clock
-report and within 34.3 ps by the sign-off's clock check, and the top's within 5.6 ps and
-30.4 ps. In test mode (``test_mode`` = 1) the APB domain is clocked from clk, so one shift clock
+give. In run 28 the banks' registers sit 23.6 to 36.3 ps after the spine's mean arrival at SS.
+At SS the banks' port registers are within 33.9 ps of their mean arrival by the sign-off's clock
+check, and the top's within 29.3 ps. In test mode (``test_mode`` = 1) the APB domain is clocked from clk, so one shift clock
 serves all 36 chains. ``test_mode`` may change only while both resets are low.
 
 Each reset is active low, asynchronous at its pin and taken by a two-stage synchronizer in its
@@ -356,9 +357,9 @@ minimum delay is 0 on both sides.
 
 The derivation assumes bank pins within 105 um of the die's middle line. In the routed bank the
 ``fill_data`` pins above 99.6 um in the bank's frame, ``rst_n`` and the ``bist_*`` pins lie
-farther, up to 140.5 um from it. The flat timing on run 25's files with the current
-constraints still meets setup on every path into a bank (+196.3 ps at SS) and out of one
-(+18.3 ps at SS) in func, and hold in func (+18.1 ps into a bank, +18.4 ps out of one, at FF).
+farther, up to 140.5 um from it. The flat timing of run 28 meets setup and hold in every mode
+at SS and FF (worst +7.0 ps setup at SS and +7.2 ps hold at FF, inside the spine), so every
+path into and out of a bank meets its budget.
 
 Edge pins
 =========
@@ -394,8 +395,8 @@ estimates:
 
 - every macro arc, which the constraints derate by 10% instead of 5% (240 ps for the 218 ps
   access)
-- the macro path slack, at least 254.1 ps in the bank and 516.7 ps at the top against 60 ps
-- the macro clock lead, from 71.1 to 8.8 ps ahead of the registers' mean in the bank at SS
+- the macro path slack, at least 255.8 ps in the bank and 515.7 ps at the top against 60 ps
+- the macro clock lead, from 70.6 to 8.4 ps ahead of the registers' mean in the bank at SS
 - the power, currents and IR drops above, with 3 mW for each macro
 - DRC and LVS, which treat the 54 macros as black boxes
 
@@ -406,51 +407,28 @@ seen only in the flat timing.
 Open items
 ==========
 
-The sign-off verdict of run 25 is SIGNOFF FAIL at both levels, with 22 checks passing in the bank
-and 21 at the top. Each level failed only on rows of ``signoff/pending`` that the run had met,
-and the bank also on its committed views, which were still run 21's. Those rows were then
-removed, run 25's views committed and ``scan_in`` given its input delay from the ideal clock
-edge. The sign-off repeated on run 25's files gives SIGNOFF OPEN at both levels, with 28 checks
-passing in the bank (electrical open) and 27 at the top (slack and levels open). The top was
-judged with constraints that its flow had not used. Each remaining miss stands in
-``signoff/pending`` with its figure.
+Run 28 gave SIGNOFF PASS at both levels, 28 checks each, and every own check passed on its
+files (flat timing in every mode at SS and FF, macro paths, IR drop of both levels, SLVT share,
+scan shift, merge latency, four-state reset, floorplan and scan enables). These items remain:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run 25
-   * - bank slew
-     - 12 pins over 320 ps at SS (2 at TT, 1 at FF) in every mode, worst 0.407 ns at
-       ``u_latent3/_293_/A2`` on ``latent_wdata[197]``, which an INVx1 in ``u_fill`` drives to
-       ``u_latent3`` and ``u_latent8``. The repair at global route passed these nets with 45% of
-       the limit in hand.
-   * - top hold
-     - -1.3 ps at FF in func and mbist and -1.9 ps in shift, on 2 endpoints from the input
-       ``res_ready`` to ``u_result/read_pointer[5]``
-   * - levels
-     - the top's check follows the bank's verdict, which is open on slew
-   * - flat timing
-     - hold at FF misses by 1.3 ps in func and mbist and by 1.9 ps in shift on the same two
-       ``res_ready`` paths as the top's sign-off, and setup passes in every mode (+4.1 ps at SS).
-       These figures come from run 25's files with the current constraints and the port budgets
-       counted from the registers that the top's sign-off chose. Run 25's own flat timing missed
-       setup at SS by 89.0 ps on 11 endpoints (ten ``scan_in`` paths and ``res_ready``), with
-       the budgets counted from a bank register.
-   * - ECO repair
-     - off, so nothing repairs the bank's slew or the top's hold after routing. On run 20's
-       bank it took setup from -38.6 to +11.5 ps, but the detailed router then passed over the
-       whole design again and still had 774 markers when it was stopped (run 20).
+     - State
    * - mutants
-     - three survivors in the bank, each with its reason in the pending list. A leading-zero
+     - three survivors in the bank, each with its reason in ``signoff/pending``. A leading-zero
        count bit in ``bank_lanes`` is reached by no input found (run 17), and an inverted gate
        clock in ``u_softmax`` and a stuck row-done bit in ``u_acc`` change nothing that is read
        (run 20).
+   * - single clean run
+     - run 28 built both levels through detailed routing from a clean checkout of ``793efae``
+       and the stages from the ECO stage on with the two fixes that its sign-off called for.
+       No single ``make signoff`` from a clean checkout of the release commit has been run.
+   * - estimates
+     - macro timing, power and IR drop rest on the typical-only fakeram views, as listed above.
 
-What was run for these notes: ``make handoff`` on run 25's files, with its GDS check and the
-budget read-back in all three modes, and the bank's sign-off repeated on run 25's files, whose
-rebuilt check found the committed views equal to the ones in that hand-off set. The hand-off
-set was written before the change to ``scan_in``, so its top SDC and flat timing reports are run
-25's own. The top's wire over the banks was measured on its routed database. The hand-off set
-has not yet been written from a run that signs off.
+What was run for these notes: ``make handoff`` on run 28's files, with its GDS check and the
+budget read-back in all three modes. The top's wire over the banks was measured on run 25's
+routed database and was not measured again.

@@ -286,3 +286,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - bank 0 router markers; routing, drc and lvs pass
      - 
      - 
+   * - 28
+     - bank, top
+     - sign-off: ``make signoff`` from a clean checkout through both routes, the ECO stages again after two fixes; SIGNOFF PASS at both levels
+     - bank +9.1, top +7.0
+     - 0 at both
+     - bank +10.1 (FF), top +7.2 (FF)
+     - 0 at both global routes
+     - 0 at both levels; drc and lvs pass
+     - bank 31,370 die, top 152,547 die
+     - 39,737 / 45,595

@@ -5,35 +5,35 @@ attn_bank,bench_lanes,4
 attn_bank,bench_merge_beat_gap_cycles,1
 attn_bank,bench_merge_first_beat_cycles,19
 attn_bank,bench_merge_head_gap_cycles,4
-attn_bank,cell_area_um2,5567.31
+attn_bank,cell_area_um2,5572.81
 attn_bank,core_area_um2,30587
 attn_bank,die_area_um2,31370.4
 attn_bank,excepted_endpoints,0
 attn_bank,exceptions,4
-attn_bank,hold_slack_ns,0.005636
+attn_bank,hold_slack_ns,0.010093
 attn_bank,period_ns,1.111
-attn_bank,power_mw,82.4516
-attn_bank,setup_slack_ns,0.004104
+attn_bank,power_mw,82.4487
+attn_bank,setup_slack_ns,0.009091
 attn_bank,synth_cells,33786
 attn_bank,timed_endpoints,35598
-attn_bank,wire_length_um,505660
+attn_bank,wire_length_um,504831
 bukhara_attn,bench_bist_cycles,5185
 bukhara_attn,bench_head_tile_cycles,4352
 bukhara_attn,bench_lanes,4
 bukhara_attn,bench_merge_beat_gap_cycles,1
 bukhara_attn,bench_merge_first_beat_cycles,19
 bukhara_attn,bench_merge_head_gap_cycles,4
-bukhara_attn,cell_area_um2,6436.36
+bukhara_attn,cell_area_um2,6436.84
 bukhara_attn,core_area_um2,149050
 bukhara_attn,die_area_um2,152547
 bukhara_attn,excepted_endpoints,810
 bukhara_attn,exceptions,11
-bukhara_attn,hold_slack_ns,-0.001894
+bukhara_attn,hold_slack_ns,0.00717
 bukhara_attn,lane_cycles_per_head_tile,17408
 bukhara_attn,max_delays_ns,1.111
 bukhara_attn,period_ns,1.111
-bukhara_attn,power_mw,352.948
-bukhara_attn,setup_slack_ns,0.004904
+bukhara_attn,power_mw,352.941
+bukhara_attn,setup_slack_ns,0.00701
 bukhara_attn,synth_cells,41547
 bukhara_attn,timed_endpoints,40863
-bukhara_attn,wire_length_um,545040
+bukhara_attn,wire_length_um,545006

@@ -4,67 +4,65 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 ![Routed top level](runs/pictures/bukhara_attn_route.png)
 
-The picture shows the routed top level of run 25: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
+The picture shows the routed top level of run 28: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** The sign-off figures come from run 25, one `make signoff` from a clean checkout of commit `f271324`, in about three hours at 12 threads: both levels from synthesis to GDS, `signoff run` on each in every mode and corner, and the own checks. Both detailed routes ended with zero markers, and the routing, drc and lvs checks pass at both levels. The run's verdicts were SIGNOFF FAIL at both levels, on rows of signoff/pending that it had met and on the committed bank views, which were still run 21's. Those rows are now removed and run 25's views are committed. `signoff run` on run 25's files with them (the top's with the `scan_in` input delay taken from the ideal clock edge) gives SIGNOFF OPEN at both levels. The bank's one open miss is slew on 12 pins (worst 0.407 ns against 0.32 ns). The top's are hold at FF from the input `res_ready` (-1.3 ps, and -1.9 ps in shift, on 2 endpoints) and the bank's verdict. Flat timing, counted from the same port references, shows the same hold miss. Run 25 is recorded in `runs/25-release-candidate.rst`.
+**Status: signed off.** Run 28 gave SIGNOFF PASS for `attn_bank` (28 checks) and for `bukhara_attn` (28 checks, `levels` among them), and every own check passed on its files. The run was one `make signoff NUM_CORES=12 SIGNOFF_CORES=10` from a clean checkout of `793efae` through both detailed routes, the testbench, coverage and mutants. Sign-off then found two faults of the ECO stage, a split net named like its buffer (bank) and a 121-load net split with one small buffer (top). Each was fixed at its cause (`e0688bb`, `c7847ae`) and the stages from the ECO stage on were run again in the same build folder, so the release's layouts were built by the scripts of `c7847ae`. The stages repeat exactly at a pinned thread count, and the bank's ECO stage with `c7847ae` makes the same changes as with `e0688bb`. A single `make signoff` from a clean checkout of the release commit has not been run. One own check, the comparison of the test tables with the netlists, first failed on the cell tables in the same folder; it now leaves them out and passed on run 28's netlists. Run 28 is recorded in `runs/28-signoff.rst`.
+
+**Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, the bank views under handoff/ (equal byte for byte to run 28's), and `make handoff`, which built the whole hand-off set from run 28's files.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Six changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate), one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18), a stage of its own for the lanes' multipliers and a feed without select or negation (`bf9ac53`, run 21's sign-off report: -55.6 ps and -53.1 ps), and the feed's leading zero count as a tree (`435e36e`, the feed path at run 22's clock tree).
 
 ## Targets and results
 
+Every figure comes from run 28 unless the last column says otherwise.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS (bank) | 1.111 ns | +4.1 ps after routing (+7.0 ps at global route); run 21 had -55.6 ps | 25 |
-| Main clock, setup at SS (top) | 1.111 ns | +4.9 ps | 25 |
-| Hold | 8 ps uncertainty | bank met (+5.6 ps at FF); top -1.3 ps at FF in func and mbist and -1.9 ps in shift, 2 endpoints from `res_ready` to `u_result/read_pointer[5]` | 25 |
-| Sign-off, bank | SIGNOFF PASS | run 25: SIGNOFF FAIL, 22 checks pass; failed only on pending rows that it met and on run 21's committed views. Its files judged again with those rows removed and its views committed: SIGNOFF OPEN, 28 checks pass, electrical open (12 slew pins) | 25 |
-| Sign-off, top | SIGNOFF PASS | run 25: SIGNOFF FAIL, 21 checks pass; failed only on pending rows that it met. Its files judged again: SIGNOFF OPEN, 27 checks pass, slack (hold on `res_ready`) and levels open | 25 |
-| Slew and capacitance | 320 ps, Liberty limits | bank 12 pins at SS (worst 0.407 ns at `u_latent3/_293_/A2`), 2 at TT, 1 at FF; top met; clock pins met | 25 |
-| Router markers, drc, lvs | none | 0 markers at both levels after 12 and 13 iterations; drc and lvs pass | 25 |
-| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 25 (bench workload) |
-| BIST run length | under 40,000 cycles | 5,185 | 25 (bench mbist) |
-| Merge latency | at most 10 cycles | 9 cycles for every row | 25 (own check) |
-| Bank utilization | 54% of die area | 52.1% of the routed 226.0 x 138.8 um outline, macros and cells | 25 (own check) |
-| Channels between banks | at most 12 um | 10.8 um | 11 |
-| SLVT share | at most 35% | bank 20.5%, top 27.2% of the routed cells | 25 (own check) |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 25 (own check) |
-| Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 34.3 ps, top 30.4 ps at SS (sign-off's clocks check) | 25 |
-| Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros 8.8 to 71.1 ps ahead of the registers' mean at SS; bank hold at FF +5.6 ps | 25 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.346% VDD, 0.314% VSS; top 1.399% VDD, 1.176% VSS; together 1.745% and 1.489% | 25 (own check) |
-| Macro path setup slack | 60 ps with BIST and scan | bank worst 254.1 ps over 13 macros, top worst 516.7 ps over the 2 staging macros | 25 (own check) |
-| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, +7.0 ps and +12.0 ps at FF; top: 0 overflow, +15.6 ps and -3.9 ps at FF | 25 |
-| Flat timing | reported in every mode at SS and FF | run 25: four of six sessions pass; func and mbist at SS miss setup by 89.0 ps on 11 endpoints, ten of them `scan_in` paths. On run 25's files with the current constraints and the port budgets counted from the registers that the top's sign-off chose, setup passes in every session (+4.1 ps at SS) and hold at FF misses by 1.3 ps (1.9 ps in shift) from `res_ready`, the top's own miss. Shift hold across the bank boundary is met | 25 (own check) |
-| Cells | planned size corrected with LANES at its minimum of 4 (specification, Bank area): about 38,300 per bank and 45,300 in the spine, 198,000 in all | bank 39,690 and top 45,590 routed, with a table by unit in the specification | 25 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7%, branches 99.3% over the bank's code; mutants pass at both levels (93% and 97%, control mutants 100%), with three survivors listed in signoff/pending. Gate-level simulation passes on the routed netlists of both levels | 25 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 28 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 28 |
+| Main clock, setup at SS | 1.111 ns | bank +9.1 ps, top +7.0 ps in func and mbist | 28 |
+| Hold | 8 ps uncertainty | bank +10.1 ps, top +7.2 ps, both at FF | 28 |
+| Slew and capacitance | 320 ps, Liberty limits | met at both levels in every mode and corner; worst slew 0.283 ns (bank) and 0.285 ns (top) at SS | 28 |
+| Clock pin slew | 60 ps at TT | bank 41.3 ps, top 39.3 ps | 28 |
+| Router markers, drc, lvs | none | 0 at both levels after the ECO stage; drc, lvs and routing pass | 28 |
+| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 28 (bench workload) |
+| BIST run length | under 40,000 cycles | 5,185 | 28 (bench mbist) |
+| Merge latency | at most 10 cycles | 9 cycles for every row | 28 (own check) |
+| Bank utilization | 54% of die area | 52.1% of the routed 226.0 x 138.8 um outline, macros and cells | 28 (own check) |
+| Channels between banks | at most 12 um | 10.8 um | 28 (own check) |
+| SLVT share | at most 35% | bank 20.4%, top 27.2% of the routed cells | 28 (own check) |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 28 (own check) |
+| Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 33.9 ps, top 29.3 ps at SS (sign-off's clocks check) | 28 |
+| Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros 8.4 to 70.6 ps ahead of the registers' mean at SS; bank hold at FF +10.1 ps | 28 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.345% VDD, 0.313% VSS; top 1.401% VDD, 1.175% VSS; together 1.746% and 1.488% | 28 (own check) |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 255.8 ps over 13 macros, top worst 515.7 ps over the 2 staging macros | 28 (own check) |
+| Flat timing | met in every mode at SS and FF | setup +7.0 ps (func, mbist at SS), hold +7.2 ps (FF); shift +414.7 ps and +7.2 ps | 28 (own check) |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, +7.0 ps and +12.0 ps at FF; top: 0 overflow, +15.6 ps and -3.9 ps at FF | 28 |
+| Cells | planned size corrected with LANES at its minimum of 4 (specification, Bank area): about 38,300 per bank and 45,300 in the spine, 198,000 in all | bank 39,737 and top 45,595 routed, 204,543 in all, with a table by unit in the specification | 28 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7% and branches 99.3% over the bank's code; mutants 93% (bank) and 97% (top), control mutants 100%, with three survivors listed in signoff/pending. Gate-level simulation passes on the routed netlists of both levels | 28 |
+
+The macro paths, the power, the IR drop and the macro clock lead rest on the typical-only fakeram views and are estimates.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 25), and the macro clock lead as what the routed bank's tree gives.
+- Sign-off of both levels and every own check on run 28's files, as above.
+- Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 28), and the macro clock lead as what the routed bank's tree gives.
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with six changes since for reports and a failing test.
-- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels. Gate-level simulation passes on the routed netlists of both levels (run 25).
-- Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
-- `make signoff` from a clean checkout builds both levels to GDS, runs `signoff run` on each in every mode and corner, and runs the own checks (run 25, about three hours at 12 threads).
-- Detailed routing to zero markers at both levels, with drc, lvs and routing passing (run 25). The rows are cut 6 um in front of every 64x256 macro's read pins and past the corner at the pins' end, so that the pins' vias can step off their tracks and the read wires turn out of the channel without cell pins in the way.
-- Bank setup (+4.1 ps) and hold (+5.6 ps), top setup (+4.9 ps), the clock pins' slew and the top's slew and capacitance (run 25).
-- The scan path into the APB domain is bounded, and the top's `constrained` check passes (run 25).
-- `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 25's files). The bank's views are committed under handoff/ and compared with the built ones by `signoff run`; the committed ones are run 25's.
-- The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`, run 25), and `make scan-shift` fails when they differ from the netlists.
-- Static IR drop: bank 0.346%, top 1.399%, 1.745% together against 2%. Macro paths keep at least 254.1 ps of setup slack, the scan chains shift every bit at both levels, the scan enables are held, the merge latency is 9 cycles, the four-state reset passes and the SLVT share is 20.5% and 27.2% (run 25).
+- Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, and gate-level simulation on the routed netlists.
+- Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, the ECO stage on the routed databases, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
+- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets to zero markers: 107 nets and 47 cells in the bank, 16 nets and 5 cells at the top (run 28).
+- `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files). The bank's views are committed under handoff/ and compared with the built ones by `signoff run`.
+- The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`), and `make scan-shift` fails when they differ from the netlists.
 - The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift with its tables, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08, 22 and the commits that add them).
 
-Open (each listed in signoff/pending with its figure):
+Open:
 
-- Bank slew: 12 pins over 320 ps at SS (worst 0.407 ns), 2 at TT and 1 at FF, on long nets from small drivers that the repair at global route passed (run 25). The ECO stage's repair on the extracted routing is off (see below).
-- Top hold at FF on the input `res_ready`: -1.3 ps in func and mbist and -1.9 ps in shift, 2 endpoints (run 25).
-- The top's `levels` check follows from the bank's verdict.
-- Flat timing: on run 25's files with the current constraints, hold at FF misses by 1.3 ps (1.9 ps in shift) from `res_ready`, the same miss as the top's sign-off. Flat timing now counts the port budgets from the registers that the top's sign-off chose; over every register of the flat netlist, the mean clock arrival fell on a bank register 73 ps later at SS.
-- The ECO stage's repair on the routed database is not in use (`eco_repair`). On copies of run 25's routed bank it clears every slew violator and keeps setup (+8.3 ps) and hold (+10.0 ps) with zero router markers, but leaves 8 new spacing violations in the routing check, whose cause is not found (run 26). It has not been run on the top.
-- Three mutants survive that no input found reaches.
-- No single run has yet given both verdicts with the current pending list and views: the figures above come from run 25 and from `signoff run` on its files afterwards.
-- Release 1.0 has not been made.
+- Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
+- No single `make signoff` from a clean checkout of the release commit has been run. Run 28 built both levels through detailed routing from `793efae` and the stages from the ECO stage on from `e0688bb` (bank) and `c7847ae` (top); see the status above.
+- The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
 
 ## Tools
 
