@@ -8,7 +8,7 @@ the top as a block, feeds its M9 mesh at the bump points, and connects its north
 pins. These notes give what that takes: the bank placement, layers, power, clocks and resets,
 port budgets and pin plan, and the figures that are estimates or still open.
 
-Both levels are signed off in run 28, with SIGNOFF PASS from ``signoff run`` at each level and
+Both levels passed sign-off in run 28, with SIGNOFF PASS from ``signoff run`` at each level and
 every own check passing. Every figure below comes from run 28 unless it names another run. That
 run built both levels through detailed routing from a clean checkout and the stages from the ECO
 stage on with the release's scripts, as its record says. What remains open is listed at the

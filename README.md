@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level of run 28: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: signed off.** Run 28 gave SIGNOFF PASS for `attn_bank` (28 checks) and for `bukhara_attn` (28 checks, `levels` among them), and every own check passed on its files. The run was one `make signoff NUM_CORES=12 SIGNOFF_CORES=10` from a clean checkout of `793efae` through both detailed routes, the testbench, coverage and mutants. Sign-off then found two faults of the ECO stage, a split net named like its buffer (bank) and a 121-load net split with one small buffer (top). Each was fixed at its cause (`e0688bb`, `c7847ae`) and the stages from the ECO stage on were run again in the same build folder, so the release's layouts were built by the scripts of `c7847ae`. The stages repeat exactly at a pinned thread count, and the bank's ECO stage with `c7847ae` makes the same changes as with `e0688bb`. A single `make signoff` from a clean checkout of the release commit has not been run. One own check, the comparison of the test tables with the netlists, first failed on the cell tables in the same folder; it now leaves them out and passed on run 28's netlists. Run 28 is recorded in `runs/28-signoff.rst`.
+**Status: SIGNOFF PASS at both levels in run 28.** Run 28 gave SIGNOFF PASS for `attn_bank` (28 checks) and for `bukhara_attn` (28 checks, `levels` among them), and every own check passed on its files. The run was one `make signoff NUM_CORES=12 SIGNOFF_CORES=10` from a clean checkout of `793efae` through both detailed routes, the testbench, coverage and mutants. Sign-off then found two faults of the ECO stage, a split net named like its buffer (bank) and a 121-load net split with one small buffer (top). Each was fixed at its cause (`e0688bb`, `c7847ae`) and the stages from the ECO stage on were run again in the same build folder, so the release's layouts were built by the scripts of `c7847ae`. The stages repeat exactly at a pinned thread count, and the bank's ECO stage with `c7847ae` makes the same changes as with `e0688bb`. A single `make signoff` from a clean checkout of the release commit, which would confirm this in one run, has not been run yet. One own check, the comparison of the test tables with the netlists, first failed on the cell tables in the same folder; it now leaves them out and passed on run 28's netlists. Run 28 is recorded in `runs/28-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, the bank views under handoff/ (equal byte for byte to run 28's), and `make handoff`, which built the whole hand-off set from run 28's files.
 
