@@ -8,11 +8,10 @@ the top as a block, feeds its M9 mesh at the bump points, and connects its north
 pins. These notes give what that takes: the bank placement, layers, power, clocks and resets,
 port budgets and pin plan, and the figures that are estimates or still open.
 
-Both levels passed sign-off in run 28, with SIGNOFF PASS from ``signoff run`` at each level and
-every own check passing. Every figure below comes from run 28 unless it names another run. That
-run built both levels through detailed routing from a clean checkout and the stages from the ECO
-stage on with the release's scripts, as its record says. What remains open is listed at the
-end.
+Both levels are signed off. Run 29, one ``make signoff`` from a clean checkout of the release,
+gave SIGNOFF PASS from ``signoff run`` at each level, and every own check passed. Its routed
+netlists and GDS equal those of run 28, from which the hand-off set was built, so the figures
+below, which name run 28, hold for run 29 too. What remains open is listed at the end.
 
 Hand-off files
 ==============
@@ -407,7 +406,7 @@ seen only in the flat timing.
 Open items
 ==========
 
-Run 28 gave SIGNOFF PASS at both levels, 28 checks each, and every own check passed on its
+Run 29 gave SIGNOFF PASS at both levels, 28 checks each, and every own check passed on its
 files (flat timing in every mode at SS and FF, macro paths, IR drop of both levels, SLVT share,
 scan shift, merge latency, four-state reset, floorplan and scan enables). These items remain:
 
@@ -422,10 +421,6 @@ scan shift, merge latency, four-state reset, floorplan and scan enables). These 
        count bit in ``bank_lanes`` is reached by no input found (run 17), and an inverted gate
        clock in ``u_softmax`` and a stuck row-done bit in ``u_acc`` change nothing that is read
        (run 20).
-   * - single clean run
-     - run 28 built both levels through detailed routing from a clean checkout of ``793efae``
-       and the stages from the ECO stage on with the two fixes that its sign-off called for.
-       No single ``make signoff`` from a clean checkout of the release commit has been run.
    * - estimates
      - macro timing, power and IR drop rest on the typical-only fakeram views, as listed above.
 

@@ -296,3 +296,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 0 at both levels; drc and lvs pass
      - bank 31,370 die, top 152,547 die
      - 39,737 / 45,595
+   * - 29
+     - bank, top
+     - sign-off: one ``make signoff`` from a clean checkout of the release, no stage run by hand; SIGNOFF PASS at both levels and every own check, layouts equal to run 28's
+     - bank +9.1, top +7.0
+     - 0 at both
+     - bank +10.1 (FF), top +7.2 (FF)
+     - 0 at both global routes
+     - 0 at both levels; drc and lvs pass
+     - bank 31,370 die, top 152,547 die
+     - 39,737 / 45,595

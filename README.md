@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level of run 28: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: SIGNOFF PASS at both levels in run 28.** Run 28 gave SIGNOFF PASS for `attn_bank` (28 checks) and for `bukhara_attn` (28 checks, `levels` among them), and every own check passed on its files. The run was one `make signoff NUM_CORES=12 SIGNOFF_CORES=10` from a clean checkout of `793efae` through both detailed routes, the testbench, coverage and mutants. Sign-off then found two faults of the ECO stage, a split net named like its buffer (bank) and a 121-load net split with one small buffer (top). Each was fixed at its cause (`e0688bb`, `c7847ae`) and the stages from the ECO stage on were run again in the same build folder, so the release's layouts were built by the scripts of `c7847ae`. The stages repeat exactly at a pinned thread count, and the bank's ECO stage with `c7847ae` makes the same changes as with `e0688bb`. A single `make signoff` from a clean checkout of the release commit, which would confirm this in one run, has not been run yet. One own check, the comparison of the test tables with the netlists, first failed on the cell tables in the same folder; it now leaves them out and passed on run 28's netlists. Run 28 is recorded in `runs/28-signoff.rst`.
+**Status: signed off.** Run 29, one `make signoff NUM_CORES=12 SIGNOFF_CORES=10` from a clean checkout of `cee2239` with no stage run by hand, gave SIGNOFF PASS for `attn_bank` (28 checks) and for `bukhara_attn` (28 checks, `levels` among them), and every own check passed on its files. It built both levels from synthesis to GDS, ECO stages included, and its routed netlists and GDS equal those of run 28, from which the release was made. Run 28 had needed two fixes of the ECO stage (`e0688bb`, `c7847ae`) and a second pass of the stages after it. Both runs are recorded in `runs/29-signoff.rst` and `runs/28-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, the bank views under handoff/ (equal byte for byte to run 28's), and `make handoff`, which built the whole hand-off set from run 28's files.
 
@@ -14,32 +14,32 @@ The picture shows the routed top level of run 28: the four bank outlines with th
 
 ## Targets and results
 
-Every figure comes from run 28 unless the last column says otherwise.
+Every figure comes from run 29 unless the last column says otherwise. Run 29's figures and layouts equal run 28's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 28 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 28 |
-| Main clock, setup at SS | 1.111 ns | bank +9.1 ps, top +7.0 ps in func and mbist | 28 |
-| Hold | 8 ps uncertainty | bank +10.1 ps, top +7.2 ps, both at FF | 28 |
-| Slew and capacitance | 320 ps, Liberty limits | met at both levels in every mode and corner; worst slew 0.283 ns (bank) and 0.285 ns (top) at SS | 28 |
-| Clock pin slew | 60 ps at TT | bank 41.3 ps, top 39.3 ps | 28 |
-| Router markers, drc, lvs | none | 0 at both levels after the ECO stage; drc, lvs and routing pass | 28 |
-| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 28 (bench workload) |
-| BIST run length | under 40,000 cycles | 5,185 | 28 (bench mbist) |
-| Merge latency | at most 10 cycles | 9 cycles for every row | 28 (own check) |
-| Bank utilization | 54% of die area | 52.1% of the routed 226.0 x 138.8 um outline, macros and cells | 28 (own check) |
-| Channels between banks | at most 12 um | 10.8 um | 28 (own check) |
-| SLVT share | at most 35% | bank 20.4%, top 27.2% of the routed cells | 28 (own check) |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 28 (own check) |
-| Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 33.9 ps, top 29.3 ps at SS (sign-off's clocks check) | 28 |
-| Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros 8.4 to 70.6 ps ahead of the registers' mean at SS; bank hold at FF +10.1 ps | 28 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.345% VDD, 0.313% VSS; top 1.401% VDD, 1.175% VSS; together 1.746% and 1.488% | 28 (own check) |
-| Macro path setup slack | 60 ps with BIST and scan | bank worst 255.8 ps over 13 macros, top worst 515.7 ps over the 2 staging macros | 28 (own check) |
-| Flat timing | met in every mode at SS and FF | setup +7.0 ps (func, mbist at SS), hold +7.2 ps (FF); shift +414.7 ps and +7.2 ps | 28 (own check) |
-| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, +7.0 ps and +12.0 ps at FF; top: 0 overflow, +15.6 ps and -3.9 ps at FF | 28 |
-| Cells | planned size corrected with LANES at its minimum of 4 (specification, Bank area): about 38,300 per bank and 45,300 in the spine, 198,000 in all | bank 39,737 and top 45,595 routed, 204,543 in all, with a table by unit in the specification | 28 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7% and branches 99.3% over the bank's code; mutants 93% (bank) and 97% (top), control mutants 100%, with three survivors listed in signoff/pending. Gate-level simulation passes on the routed netlists of both levels | 28 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
+| Main clock, setup at SS | 1.111 ns | bank +9.1 ps, top +7.0 ps in func and mbist | 29 |
+| Hold | 8 ps uncertainty | bank +10.1 ps, top +7.2 ps, both at FF | 29 |
+| Slew and capacitance | 320 ps, Liberty limits | met at both levels in every mode and corner; worst slew 0.283 ns (bank) and 0.285 ns (top) at SS | 29 |
+| Clock pin slew | 60 ps at TT | bank 41.3 ps, top 39.3 ps | 29 |
+| Router markers, drc, lvs | none | 0 at both levels after the ECO stage; drc, lvs and routing pass | 29 |
+| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 29 (bench workload) |
+| BIST run length | under 40,000 cycles | 5,185 | 29 (bench mbist) |
+| Merge latency | at most 10 cycles | 9 cycles for every row | 29 (own check) |
+| Bank utilization | 54% of die area | 52.1% of the routed 226.0 x 138.8 um outline, macros and cells | 29 (own check) |
+| Channels between banks | at most 12 um | 10.8 um | 29 (own check) |
+| SLVT share | at most 35% | bank 20.4%, top 27.2% of the routed cells | 29 (own check) |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 29 (own check) |
+| Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 33.9 ps, top 29.3 ps at SS (sign-off's clocks check) | 29 |
+| Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros 8.4 to 70.6 ps ahead of the registers' mean at SS; bank hold at FF +10.1 ps | 29 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.345% VDD, 0.313% VSS; top 1.401% VDD, 1.175% VSS; together 1.746% and 1.488% | 29 (own check) |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 255.8 ps over 13 macros, top worst 515.7 ps over the 2 staging macros | 29 (own check) |
+| Flat timing | met in every mode at SS and FF | setup +7.0 ps (func, mbist at SS), hold +7.2 ps (FF); shift +414.7 ps and +7.2 ps | 29 (own check) |
+| Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, +7.0 ps and +12.0 ps at FF; top: 0 overflow, +15.6 ps and -3.9 ps at FF | 29 |
+| Cells | planned size corrected with LANES at its minimum of 4 (specification, Bank area): about 38,300 per bank and 45,300 in the spine, 198,000 in all | bank 39,737 and top 45,595 routed, 204,543 in all, with a table by unit in the specification | 29 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7% and branches 99.3% over the bank's code; mutants 93% (bank) and 97% (top), control mutants 100%, with three survivors listed in signoff/pending. Gate-level simulation passes on the routed netlists of both levels | 29 |
 
 The macro paths, the power, the IR drop and the macro clock lead rest on the typical-only fakeram views and are estimates.
 
@@ -47,7 +47,7 @@ The macro paths, the power, the IR drop and the macro clock lead rest on the typ
 
 Closed:
 
-- Sign-off of both levels and every own check on run 28's files, as above.
+- Sign-off of both levels and every own check in run 29, one `make signoff` from a clean checkout, as above.
 - Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 28), and the macro clock lead as what the routed bank's tree gives.
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with six changes since for reports and a failing test.
@@ -61,7 +61,6 @@ Closed:
 Open:
 
 - Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
-- No single `make signoff` from a clean checkout of the release commit has been run. Run 28 built both levels through detailed routing from `793efae` and the stages from the ECO stage on from `e0688bb` (bank) and `c7847ae` (top); see the status above.
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
 
 ## Tools
