@@ -170,6 +170,8 @@ module bank_fill
 
   // QUERY WRITES
   // A beat holds two query words and the macro takes one a cycle, so the upper word waits a cycle.
+  // A restart can meet the upper word of the last beat of the previous QUERY. The word still takes
+  // its address from the pointer, and the restart wins the pointer update.
   logic         query_beat;
   logic         upper_pending;
   logic [127:0] upper_word;
@@ -189,10 +191,10 @@ module bank_fill
       upper_pending <= query_beat;
       if (query_beat) begin
         query_pointer <= write_pointer + 8'd1;
-      end else if (upper_pending) begin
-        query_pointer <= query_pointer + 8'd1;
       end else if (query_restart) begin
         query_pointer <= 8'd0;
+      end else if (upper_pending) begin
+        query_pointer <= query_pointer + 8'd1;
       end
       query_ce <= query_beat || upper_pending || (issue_valid && issue_score);
       query_we <= query_beat || upper_pending;

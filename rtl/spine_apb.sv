@@ -162,13 +162,21 @@ module spine_apb (
 
   assign clear_request_seen = clear_request_sync && apb_active && main_active_q;
 
+  // A main reset drops a clear that is still crossing. The APB side withdraws it once it sees the
+  // reset, and a request line that stayed high across the reset is acknowledged without a clear.
+  logic clear_armed;                     // the request line has been seen low since reset
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
+      clear_armed <= 1'b0;
       clear_ack <= 1'b0;
       desc_error_clear <= 1'b0;
     end else begin
+      if (!(clear_request_sync && apb_active)) begin
+        clear_armed <= 1'b1;
+      end
       clear_ack <= clear_request_seen;
-      desc_error_clear <= clear_request_seen && !clear_ack;
+      desc_error_clear <= clear_request_seen && !clear_ack && clear_armed;
     end
   end
 
@@ -367,8 +375,13 @@ module spine_apb (
   assign clear_launch = clear_wanted && !clear_request && !clear_ack_sync;
   assign clear_in_flight = clear_wanted || clear_request || clear_ack_sync;
 
+  // A clear written while the main domain is in reset has no effect, and one still crossing when
+  // the reset is seen is dropped, in the same way as a START.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_sync_n) begin
+      clear_wanted <= 1'b0;
+      clear_request <= 1'b0;
+    end else if (!main_active_sync) begin
       clear_wanted <= 1'b0;
       clear_request <= 1'b0;
     end else begin

@@ -750,11 +750,69 @@ module bukhara_attn_tb;
   // Main reset alone in mid-traffic, during the result, during BIST and against a START
   bit apb_side_done = 1'b0;
   localparam logic [31:0] MAIN_BITS = ENGINE_BUSY | MBIST_BUSY | MBIST_DONE | MBIST_FAIL | DESC_ERROR;
+  localparam int CLEAR_RESET_CYCLES = 12;
+  localparam int CLEAR_OFFSET_STEPS = 10;      // resets from 0 to 18 ns after a DESC_ERROR clear took effect
+
+  // Releases rst_n with an unknown opcode offered from the first cycle, so that it is taken at edge 4. No
+  // clear from before the reset may act on it.
+  task automatic error_after_reset(input string what);
+    longint taken;
+    int edges;
+    bit seen;
+
+    taken = descriptors_taken;
+    plan.send_illegal(pick(4, 15));
+    @(negedge clk);
+    descriptor_enable = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    edges = 0;
+    while (descriptors_taken == taken && edges < 40) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+    end
+    check(edges == 4, $sformatf("bench: %s: the unknown opcode was taken at edge %0d after rst_n rose, not 4", what,
+                                edges));
+
+    apb_poll(MAIN_ACTIVE, MAIN_ACTIVE, 20, seen);
+    check(seen, $sformatf("%s: MAIN_ACTIVE did not return after main reset", what));
+    check((apb_data & DESC_ERROR) != 0,
+          $sformatf("%s: STATUS %h at the first read with MAIN_ACTIVE, DESC_ERROR lost for an error at edge 4", what,
+                    apb_data));
+    repeat (20) @(posedge apb_clk);
+    apb_expect(ADDRESS_STATUS, MAIN_ACTIVE | DESC_ERROR, MAIN_ACTIVE | DESC_ERROR,
+               $sformatf("%s, 20 APB cycles later", what));
+  endtask
+
+  // rst_n falls offset_ns after the apb_clk edge at which the clear took effect. Up to about 10 ns the main
+  // domain is in reset before the request reaches it, and later its acknowledge is still crossing back.
+  task automatic clear_into_reset(input real offset_ns);
+    string what;
+
+    what = $sformatf("DESC_ERROR clear with rst_n falling %0.1f ns after the write", offset_ns);
+    descriptor_enable = 1'b0;
+    fork
+      apb_write_ok(ADDRESS_STATUS_CLEAR, DESC_ERROR);
+      begin
+        wait (apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_STATUS_CLEAR);
+        @(posedge apb_clk);
+        #(offset_ns);
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+    join
+    repeat (RESET_ENTRY_EDGES + 1) @(posedge clk);
+    flush_stimulus();
+    repeat (CLEAR_RESET_CYCLES - RESET_ENTRY_EDGES - 2) @(posedge clk);
+    error_after_reset(what);
+  endtask
 
   task automatic test_reset_main();
     longint base;
     longint cycles;
     bit seen;
+    int reads;
 
     power_on_reset();
     ready_percent = 80;
@@ -853,6 +911,21 @@ module bukhara_attn_tb;
 
     plan.send_full_pair(1);
     wait_idle();
+
+    // DESC_ERROR clear written while STATUS shows the main domain in reset
+    descriptor_enable = 1'b0;
+    enter_main_reset();
+    reads = 0;
+    for (int i = 0; i < 20 && reads < 2; i++) begin
+      apb_read(ADDRESS_STATUS);
+      reads = ((apb_data & MAIN_ACTIVE) == 0) ? reads + 1 : 0;
+    end
+    check(reads == 2, "MAIN_ACTIVE did not read 0 during main reset");
+    apb_write_ok(ADDRESS_STATUS_CLEAR, DESC_ERROR);
+    error_after_reset("DESC_ERROR clear written during main reset");
+
+    // DESC_ERROR clear still crossing as the main domain enters reset
+    for (int step = 0; step < CLEAR_OFFSET_STEPS; step++) clear_into_reset(2.0 * real'(step));
   endtask
 
   // APB reset alone in mid-traffic, during the result and twice with the engine idle. Accesses that end in
@@ -1220,6 +1293,22 @@ module bukhara_attn_tb;
     plan.send_tile(1, 16);
     plan.send_finish();
     wait_idle();
+
+    // a QUERY queued behind another, plain and with unknown opcodes between them
+    for (int variant = 0; variant < 2; variant++) begin
+      plan.make_query(1'b0);
+      plan.send_query();
+      if (variant == 1) begin
+        plan.send_illegal(0);
+        plan.send_illegal(pick(4, 15));
+      end
+      plan.make_query(1'b0);
+      plan.send_query();
+      plan.make_tile(16, plan.random_center(), PAD_HIGH);
+      plan.send_tile(pick(0, BANKS - 1), 16);
+      plan.send_finish();
+      wait_idle();
+    end
   endtask
 
   // START RACES
