@@ -57,7 +57,8 @@ picture-route-%:
 
 # CONTINUOUS INTEGRATION
 # The bank goes through placement, the top through synthesis; both get the early constraint checks.
-ci: function ci-bank ci-top
+# bist-select holds the BIST select's multicycle paths to their cycle rule in simulation.
+ci: function bist-select ci-bank ci-top
 
 ci-bank: place-attn_bank
 	$(MAKE) check-floorplan-attn_bank
@@ -113,7 +114,7 @@ own-checks: SHIFT_BANK_DB = $(BUILD_ROOT)/attn_bank/6_final.odb
 own-checks: SHIFT_TOP_DB = $(BUILD_ROOT)/bukhara_attn/6_final.odb
 own-checks: RESET_NETLISTS = $(BUILD_ROOT)/bukhara_attn/6_final.v $(BUILD_ROOT)/attn_bank/6_final.v
 own-checks: check-floorplan-attn_bank check-floorplan-bukhara_attn check-slvt-attn_bank check-slvt-bukhara_attn \
-  reset-x merge-latency scan-shift scan-enable flat-timing macro-paths ir-total
+  reset-x merge-latency bist-select scan-shift scan-enable flat-timing macro-paths ir-total
 
 clean:
 	rm -rf $(BUILD_ROOT)/attn_bank $(BUILD_ROOT)/bukhara_attn $(BUILD_ROOT)/signoff $(BUILD_ROOT)/model

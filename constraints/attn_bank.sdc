@@ -25,25 +25,32 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set shifting [expr {$mode eq "shift"}]
 set_case_analysis $shifting [get_ports test_mode]
 set_case_analysis $shifting [get_ports scan_en]
-# The BIST select steers every test mux, so mbist times the BIST engine into the macros and
-# func the lanes. The timer carries no constant through a flip-flop, so the value is also set
-# on the output of the pin register that drives the 1,406 mux selects.
-set select [expr {$mode eq "mbist"}]
-set_case_analysis $select [get_ports bist_sel]
+
+# BIST SELECT
+# The pin register of bist_sel steers the 1,406 test mux selects. It changes within a mode, at an
+# accepted START and at the end of a run, so neither leg of the muxes is held. Every macro sees
+# no enable on either leg at the two edges after the register changes (make bist-select), so its
+# paths to the macro pins get three cycles, with hold at the launch edge. A main reset during a
+# run is the one exception: the run's last BIST operation meets the falling select at the first
+# edge. The cut run has already left the macros undefined, and after a reset no word is read
+# before it is written. In shift the register shifts with its chain and keeps one cycle.
 set net [get_nets bist_sel]
-set value $select
 while {1} {
   set load [get_pins -of_objects $net -filter "direction == input"]
   set cell [get_cells -of_objects $load]
   set reference [get_property $cell ref_name]
-  if {[string match INV* $reference]} {
-    set value [expr {!$value}]
-  } elseif {![string match BUF* $reference]} {
-    break
-  }
+  if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
   set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
-set_case_analysis [expr {!$value}] [get_pins -of_objects $cell -filter "lib_pin_name == QN"]
+set select_register $cell
+set macro_pins {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  lappend macro_pins {*}[get_pins -of_objects $macro -filter "direction == input && lib_pin_name != clk"]
+}
+if {!$shifting} {
+  set_multicycle_path -setup 3 -from $select_register -to $macro_pins
+  set_multicycle_path -hold 2 -from $select_register -to $macro_pins
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -28,28 +28,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_case_analysis $shifting [get_ports test_mode]
 set_case_analysis $shifting [get_ports scan_en]
 
-# The BIST select from u_mbist is held at 1 in mbist, so the staging macros are timed from
-# spine_bist, and at 0 in func, so they are timed from the merge. The timer carries no
-# constant through a flip-flop, so the value is set on the register output that drives the
-# banks' bist_sel pins, through any buffers and inverters. The flow's own stages name no
-# mode and leave the select free: held at 0 it makes the BIST controller's result logic
-# constant, and the placement left a 55-fanout net of it unrepaired at 1.7 ns slew, 310 ps
-# short of setup in mbist.
-if {$mode eq "mbist" || ($mode eq "func" && [info exists ::env(SIGNOFF_MODE)])} {
-  set value [expr {$mode eq "mbist"}]
-  set pin [get_pins u_bank_nw/bist_sel]
-  while {1} {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    set reference [get_property $cell ref_name]
-    if {[string match INV* $reference]} {
-      set value [expr {!$value}]
-    } elseif {![string match BUF* $reference]} {
-      break
-    }
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
-  }
-  set_case_analysis $value $driver
+# BIST SELECT
+# The BIST run register in u_mbist selects the BIST leg of the staging macros' test muxes and
+# drives the banks' bist_sel pins. It changes within a mode, at an accepted START, at the end
+# of a run and at a main reset, so no mode holds it. Both staging macros see no enable on either
+# leg at the two edges after it changes (make bist-select), so its paths to their pins get three
+# cycles, with hold at the launch edge. The banks register bist_sel at the pin in the next
+# cycle, which keeps one. The register's output is found from u_bank_nw/bist_sel back through
+# any buffers and inverters (in the synthesized netlist, the output pin of u_mbist).
+set pin [get_pins u_bank_nw/bist_sel]
+while {1} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set reference [get_property $cell ref_name]
+  if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+  set pin [get_pins -of_objects $cell -filter "direction == input"]
+}
+set select_output $driver
+set macro_pins {}
+foreach macro [get_cells {u_stage0/u_macro u_stage1/u_macro}] {
+  lappend macro_pins {*}[get_pins -of_objects $macro -filter "direction == input && lib_pin_name != clk"]
+}
+if {!$shifting} {
+  set_multicycle_path -setup 3 -through $select_output -to $macro_pins
+  set_multicycle_path -hold 2 -through $select_output -to $macro_pins
 }
 
 # DRIVERS AND LOADS

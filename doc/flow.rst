@@ -382,14 +382,12 @@ SS after routing (run 21), so it keeps 25 ps (``SHIFT_HOLD_MARGIN``).
 Routing
 -------
 
-``scan_en``, ``test_mode`` and the BIST select are held by case analysis in every mode, so the
-timer finds them constant and the resizer would leave them alone: in the bank ``scan_en``
-reached all 4,826 scan flops from one buffer at 45 ns slew. ``grt.tcl`` therefore notes each case
-analysis as the constraints are read, lifts them, repairs design rules at placement estimates,
-which builds the buffer trees of those nets, and sets the constants again before routing. The
-repair on the global routes lifts them the same way. Held constant there, the bank's BIST select
-tree kept the routes' detours unrepaired, and its test muxes in ``u_latent2`` reached 760 ps of
-slew at sign-off (run 21).
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, so the timer finds them
+constant and the resizer would leave them alone: in the bank ``scan_en`` reached all 4,826 scan
+flops from one buffer at 45 ns slew. ``grt.tcl`` therefore notes each case analysis as the
+constraints are read, lifts them, repairs design rules at placement estimates, which builds the
+buffer trees of those nets, and sets the constants again before routing. The repair on the
+global routes lifts them the same way.
 
 ``grt.tcl`` routes the bank globally on M2 to M5 with 15% of every layer kept free
 (``ROUTING_ADJUSTMENT``; a fifth converged before repair and kept 65 edges of overflow after it,
@@ -597,11 +595,24 @@ every view would get the slow corner's clock to output and hide hold misses at t
 ``write_timing_model`` also counts the clock port's driving cell into every arc, so the
 constraints are read with ``set_driving_cell`` kept off ``clk`` in this stage.
 
-The bank's constraints hold the BIST select by case analysis in every mode, so a view written
-from them has no arc on ``bist_sel``, and the top saw no check there. In shift the top drives the
-select freely, and flat timing found hold missed by 35.5 ps at FF into ``u_bank_nw/bist_select``
-(run 21). The views and the placed abstract are therefore written with only ``test_mode`` and
-``scan_en`` held.
+BIST select
+-----------
+
+The BIST select of the test muxes changes within func, at an accepted START and at the end of a
+run, so no mode holds it and every path through either leg of the muxes is timed in func and in
+mbist. The select registers are the BIST run register in ``u_mbist`` for the two staging macros
+and each bank's ``bist_select`` pin register for its 13 macros. At the two edges after a select
+register changes, no macro behind it sees an enable on either leg (the cycle rule of the
+Bukhara-ATTN specification, section Memory BIST, which also gives the one exception at a main
+reset). The paths from each select register to its macros' pins therefore carry a multicycle
+path of three cycles for setup, with the hold check at the launch edge. The bank's and the top's
+constraints and the flat timing script set it outside shift. The path from the run register to
+the banks' ``bist_sel`` pins keeps one cycle. ``make bist-select`` runs the testbench's three
+BIST runs with a monitor bound into the design, which fails at any enable in those two edges
+other than the exception, and when no select changes.
+
+The macro path check (``make macro-paths``) asks its 60 ps margin of functional paths, so it holds
+the select registers at their functional value itself.
 
 Power grid
 ----------

@@ -96,6 +96,39 @@ source constraints/$level.sdc
 if {!$ideal} { set_propagated_clock [all_clocks] }
 set_operating_conditions -analysis_type on_chip_variation
 
+# FUNCTIONAL LEG OF THE TEST MUXES
+# The constraints leave the BIST select free, since it changes within func. The margin is asked
+# of functional paths, so the select register is held here at its functional value, through
+# any buffers and inverters, and the BIST engines' paths into the macros drop out.
+set value 0
+if {$level eq "attn_bank"} {
+  set net [get_nets bist_sel]
+  while {1} {
+    set load [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $load] != 1} { stop "bist_sel fans out to [llength $load] pins before its register" }
+    set cell [get_cells -of_objects $load]
+    set reference [get_property $cell ref_name]
+    if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+    if {[string match INV* $reference]} { set value [expr {!$value}] }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  set select [get_pins -quiet -of_objects $cell -filter "lib_pin_name == QN"]
+  set value [expr {!$value}]
+} else {
+  set pin [get_pins u_bank_nw/bist_sel]
+  while {1} {
+    set select [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $select]
+    set reference [get_property $cell ref_name]
+    if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+    if {[string match INV* $reference]} { set value [expr {!$value}] }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+if {[llength $select] != 1} { stop "no single output of the BIST select register [get_full_name $cell]" }
+set_case_analysis $value $select
+puts "BIST select held at $value on [get_full_name $select]"
+
 # MACROS
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {

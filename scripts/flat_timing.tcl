@@ -162,27 +162,35 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # BIST SELECT OF THE BANKS
-# Each bank registers bist_sel at its pin before it steers the 1,406 test muxes, and the timer
-# carries no constant through a flip-flop. The bank's own constraints therefore hold that
-# register's output in every mode, and the same value is set here on each copy.
+# Each bank registers bist_sel at its pin before it steers the 1,406 test muxes. The bank's own
+# constraints give that register's paths to the bank's macros three cycles outside shift, for
+# the reason given there, and the same exception is set here on each copy.
+set fakerams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
 foreach bank $banks {
-  set value [expr {$mode eq "mbist"}]
   set net [get_nets $bank/bist_sel]
   while {1} {
     set load [get_pins -of_objects $net -filter "direction == input"]
     if {[llength $load] != 1} { stop "$bank/bist_sel fans out to [llength $load] pins before its register" }
     set cell [get_cells -of_objects $load]
     set reference [get_property $cell ref_name]
-    if {[string match INV* $reference]} {
-      set value [expr {!$value}]
-    } elseif {![string match BUF* $reference]} {
-      break
-    }
+    if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   }
-  set output [get_pins -quiet -of_objects $cell -filter "lib_pin_name == QN"]
-  if {$output eq ""} { stop "$bank/bist_sel reaches [get_full_name $cell] ($reference), not a register" }
-  set_case_analysis [expr {!$value}] $output
+  if {[get_pins -quiet -of_objects $cell -filter "lib_pin_name == QN"] eq ""} {
+    stop "$bank/bist_sel reaches [get_full_name $cell] ($reference), not a register"
+  }
+  set macros 0
+  set macro_pins {}
+  foreach macro $fakerams {
+    if {![string match $bank/* [get_full_name $macro]]} { continue }
+    incr macros
+    lappend macro_pins {*}[get_pins -of_objects $macro -filter "direction == input && lib_pin_name != clk"]
+  }
+  if {$macros != 13} { stop "$macros macros found in $bank, 13 expected" }
+  if {$mode ne "shift"} {
+    set_multicycle_path -setup 3 -from $cell -to $macro_pins
+    set_multicycle_path -hold 2 -from $cell -to $macro_pins
+  }
 }
 
 # CHECKS OF THE CONSTRAINTS

@@ -98,12 +98,10 @@ modes = ["func", "mbist"]
 reason = "scan data, selected only while scan_en is high, which case analysis holds low in func and mbist"
 
 # Main to APB status levels
-# u_mbist.bist_sel, the BIST run register that also drives mbist_busy into u_mbist_busy_sync,
-# is held by case analysis in func and mbist, so its crossing is constant in every searched
-# mode and is not listed; it is a sync_2ff like the others.
+# u_mbist.bist_sel is the BIST run register, which also drives mbist_busy into u_mbist_busy_sync.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.main_active_q", "u_apb.engine_busy_q", "u_apb.desc_error_q", "u_mbist.mbist_done"]
+from = ["u_apb.main_active_q", "u_apb.engine_busy_q", "u_apb.desc_error_q", "u_mbist.mbist_done", "u_mbist.bist_sel"]
 reason = "levels that leave the main domain from flops and enter a sync_2ff in the APB domain"
 
 # Four-phase handshakes

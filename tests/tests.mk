@@ -1,4 +1,4 @@
-.PHONY: merge-latency reset-x
+.PHONY: merge-latency reset-x bist-select
 
 TEST_BUILD  = $(BUILD_ROOT)/tests
 TEST_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -22,6 +22,26 @@ merge-latency:
 	! grep -E '%(Fatal|Error)' $(TEST_BUILD)/merge_latency/run.log
 	grep -q '^BENCH PASS' $(TEST_BUILD)/merge_latency/run.log
 	grep '^FIGURE merge_latency_cycles [0-9][0-9]*$$' $(TEST_BUILD)/merge_latency/run.log
+
+# BIST SELECT
+# The bench runs that start BIST, as test:seed. Each must pass and print the monitor's summary line.
+BIST_SELECT_BUILD = $(TEST_BUILD)/bist_select
+BIST_SELECT_RUNS  = mbist:2 bist_traffic:9 reset_handshake:12
+
+bist-select:
+	mkdir -p $(BIST_SELECT_BUILD)
+	verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module bukhara_attn_tb --Mdir $(BIST_SELECT_BUILD)/obj \
+	  -o bench $(TEST_RTL) $(TEST_BENCH) $(TEST_MACROS) $(MERGE_CELLS) tests/bist_select/bist_select_monitor.sv \
+	  > $(BIST_SELECT_BUILD)/build.log 2>&1 || { grep -m 10 %Error $(BIST_SELECT_BUILD)/build.log; false; }
+	for run in $(BIST_SELECT_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(BIST_SELECT_BUILD)/$$test.log; \
+	  echo "+test=$$test +seed=$$seed"; \
+	  $(BIST_SELECT_BUILD)/obj/bench +test=$$test +seed=$$seed +period_ns=1.111 > $$log 2>&1; \
+	  grep -E '^bist select|%(Fatal|Error)|^ERROR' $$log; \
+	  grep -q '^bist select: changes checked' $$log || { echo "$$log: no summary line"; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log && ! grep -qE '%(Fatal|Error)' $$log || exit 1; \
+	done
 
 # FOUR-STATE RESET
 # The netlists use LVT and SLVT cells as well, but the platform models only RVT. The models are

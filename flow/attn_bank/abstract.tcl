@@ -6,13 +6,6 @@ if {[info exists ::env(VIEW_CORNER)]} { set corner $::env(VIEW_CORNER) }
 if {$corner ne "SS"} { set corners [list $corner $corner] }
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 
-# As for the routed views, the BIST select is left free, so that bist_sel keeps its arcs.
-rename set_case_analysis sdc_set_case_analysis
-proc set_case_analysis {value objects} {
-  foreach object $objects {
-    if {[get_full_name $object] in {test_mode scan_en}} { sdc_set_case_analysis $value $object }
-  }
-}
 load_stage 3_place.odb
 set view [expr {$corner eq "SS" ? "attn_bank.lib" : "attn_bank_place_$corner.lib"}]
 

@@ -3,17 +3,6 @@ set corners [list $corner $corner]
 set clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 
-# The constraints hold the BIST select in every mode, which leaves bist_sel without a timing arc
-# in the views. In shift the top drives it freely, and flat timing found hold missed by 35.5 ps
-# at FF into u_bank_nw/bist_select (run 21) where the top had seen no check. The views are
-# therefore written with the select free, and only test_mode and scan_en held.
-rename set_case_analysis sdc_set_case_analysis
-proc set_case_analysis {value objects} {
-  foreach object $objects {
-    if {[get_full_name $object] in {test_mode scan_en}} { sdc_set_case_analysis $value $object }
-  }
-}
-
 # write_timing_model counts the clock port's driving cell into every arc, which would make
 # the top read hold from the bank about 25 ps too kindly. The constraints are therefore read
 # with set_driving_cell kept off the clock port.

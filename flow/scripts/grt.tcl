@@ -18,8 +18,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # TEST NETS
-# scan_en, test_mode and the BIST select are held in every mode, so the timer finds them
-# constant and the resizer leaves them alone: scan_en reached all 4,826 scan flops of the bank
+# scan_en and test_mode are held in every mode, so the timer finds them constant and the
+# resizer leaves them alone: scan_en reached all 4,826 scan flops of the bank
 # from one buffer, at 45 ns slew against the library's 320 ps. With the case analysis lifted,
 # the resizer builds their buffer trees; the constants then hold again.
 proc repair_design_with_test_nets {args} {
@@ -60,8 +60,7 @@ set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 
 # The routed and extracted nets came out slower than their global routes, with 766 pins over
 # the slew limit at sign-off, so the design rules are repaired with a margin. The test nets are
-# repaired here too: held constant, the bank's BIST select tree kept the global routes' detours
-# unrepaired and reached 760 ps at sign-off (run 21).
+# repaired here too, because the resizer leaves nets that case analysis holds alone.
 estimate_parasitics -global_routing
 repair_design_with_test_nets -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
