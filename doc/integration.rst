@@ -249,20 +249,18 @@ running.
    * - Reset alone
      - What is seen at the ports
    * - rst_n
-     - Transfers at the first two clk edges that sample rst_n low can still take place and are
-       lost with the rest of the main state. fill_ready, desc_ready and res_valid are then 0.
-       Counting the edges that sample rst_n high from 1, they stay 0 at edges 1 to 3, and the
-       first transfer can take place at edge 4. A
-       result cut by the reset is not finished, and a BIST run is aborted. APB keeps working.
-       STATUS reads MAIN_ACTIVE = 0 with the main-domain bits 0, and the fail map reads 0.
+     - fill_ready, desc_ready and res_valid fall to 0 shortly after rst_n falls, and transfers
+       still in flight are lost with the rest of the main state. The ports accept transfers again
+       a few cycles after rst_n rises. A result cut by the reset is not finished, and a BIST run
+       is aborted. APB keeps working. STATUS reads MAIN_ACTIVE = 0 with the main-domain bits 0,
+       and the fail map reads 0.
    * - apb_rst_n
-     - Every APB access is ignored (apb_prdata = 0, apb_pslverr = 0, no effect) while the APB
-       domain is in reset. Counting the APB clock edges that sample apb_rst_n high from 1, an
-       access whose access phase ends at edge 2 or earlier is also ignored, and one whose setup
-       phase is at edge 3 or later is served. For the access between, the outcome is free. The register file and MBIST_REFUSED
-       are cleared. Fill, descriptor and result traffic goes on, and a BIST run completes.
+     - APB accesses are ignored (apb_prdata = 0, apb_pslverr = 0, no effect) from shortly after
+       apb_rst_n falls until shortly after it rises. The register file and MBIST_REFUSED are
+       cleared. Fill, descriptor and result traffic goes on, and a BIST run completes.
 
-The full rules are in the Bukhara-ATTN interface, section Resets and modes at the ports.
+The edges at which each reset takes hold and ends are counted in the Bukhara-ATTN interface,
+section Resets and modes at the ports.
 
 Port budgets
 ============

@@ -380,7 +380,7 @@ STATUS
 
 The engine is idle when no pair is open, no descriptor is queued, no fill beat is pending, no bank holds a tile, no drain is in progress, the merge pipeline, staging and output stage are empty and the last res_last beat of head 1 has been accepted. ENGINE_BUSY stays 0 during a BIST run. Bits 1, 2, 3, 5 and 6 live in the main domain and read 0 while it is in reset. MBIST_REFUSED lives in the APB domain.
 
-A change in the main domain is seen in STATUS within four cycles of the APB domain clock. MAIN_ACTIVE rises 32 cycles of clk after the main domain leaves reset. A testbench must poll STATUS rather than expect a bit at a fixed cycle. A clear of DESC_ERROR crosses to the main domain and back, and DESC_ERROR reads 0 from the write until the clear has completed.
+In the main domain, ENGINE_BUSY rises and DESC_ERROR is set within two cycles of clk after the descriptor that changes them is taken. ENGINE_BUSY falls within two cycles of clk after the last transfer of the work, which is the res_last beat of head 1 or, with no pair open, the last fill beat of a dropped tile or a dropped descriptor. A change in the main domain is seen in STATUS within four cycles of the APB domain clock. MAIN_ACTIVE rises 32 cycles of clk after the main domain leaves reset. A testbench must poll STATUS rather than expect a bit at a fixed cycle. A clear of DESC_ERROR crosses to the main domain and back, and DESC_ERROR reads 0 from the write until the clear has completed.
 
 MBIST_CTRL and STATUS_CLEAR
 ---------------------------
@@ -406,7 +406,7 @@ Writing 0 to a bit has no effect. Both registers read as an error.
 
 A START is answered by the main domain. It is accepted only when the engine is idle and no BIST run is in progress. An accepted start clears the fail map and MBIST_DONE and sets MBIST_BUSY. desc_ready and fill_ready stay 0 until the run ends, when MBIST_BUSY falls and MBIST_DONE rises. A refused start sets MBIST_REFUSED and leaves the engine as it was. The length of a run is derived in the Bukhara-ATTN specification, section BIST time.
 
-The outcome of a START takes a few APB clock cycles to return, and until then STATUS still shows the previous run's MBIST_DONE. Software must therefore wait for MBIST_BUSY or MBIST_REFUSED after writing START before it polls MBIST_DONE.
+The outcome of a START shows in STATUS within six cycles of the APB domain clock after the write. Until then STATUS still shows the previous run's MBIST_DONE, and the read in which MBIST_BUSY first shows may still show it too. Software must therefore wait for MBIST_BUSY or MBIST_REFUSED after writing START, and poll MBIST_DONE from the next read on.
 
 Fail map
 --------
@@ -502,11 +502,11 @@ The fail map has one bit per macro, set when that macro failed in the last run. 
 Resets and modes at the ports
 =============================
 
-Each clock must run while its reset is low. rst_n must stay low for at least 8 cycles of clk and apb_rst_n for at least 4 cycles of the APB domain clock. A reset of one domain leaves the other running. What each reset clears is given in the Bukhara-ATTN specification, section Resets.
+Each clock must run while its reset is low. apb_clk may stop between APB accesses, since the main domain does not depend on it. rst_n must stay low for at least 8 cycles of clk and apb_rst_n for at least 4 cycles of the APB domain clock. A reset of one domain leaves the other running. What each reset clears is given in the Bukhara-ATTN specification, section Resets.
 
-Counting the rising edges of clk that sample rst_n high from 1, fill_ready, desc_ready and res_valid are 0 at edges 1 to 3, and the first transfer can take place at edge 4. Transfers at the first two edges that sample rst_n low can still take place and are lost with the rest of the main state. A result cut by a reset is not finished.
+Counting the rising edges of clk that sample rst_n high from 1, fill_ready, desc_ready and res_valid are 0 at edges 1 to 3, and desc_ready is 1 at edge 4, the first edge at which a transfer can take place. Transfers at the first two edges that sample rst_n low can still take place and are lost with the rest of the main state. A result cut by a reset is not finished.
 
-Counting the rising edges of the APB domain clock that sample apb_rst_n high from 1, an access whose access phase ends at edge 2 or earlier is ignored (apb_prdata = 0, apb_pslverr = 0, no effect). An access whose setup phase is sampled at edge 3 or later is served. For an access with its setup phase at edge 2 and its access phase at edge 3 the outcome is free. Its write is either done or ignored, and its read returns either 0 or the register value.
+Counting the rising edges of the APB domain clock that sample apb_rst_n high from 1, an access whose access phase ends at edge 2 or earlier is ignored (apb_prdata = 0, apb_pslverr = 0, no effect). An access whose setup phase is sampled at edge 3 or later is served. For an access with its setup phase at edge 2 and its access phase at edge 3 the outcome is free. Its write is either done or ignored, and its read returns either 0 or the register value. Counting the edges that sample apb_rst_n low from 1, an access whose access phase ends at edge 3 or earlier may still be served, and every later one is ignored.
 
 In func and mbist modes test_mode and scan_en are 0. In shift mode test_mode and scan_en are 1 and clk runs at 10 ns. test_mode changes only while both resets are low.
 
@@ -596,11 +596,13 @@ The outcome is fixed wherever two requests meet on one resource, unless the tabl
    * - APB access while the APB domain is in reset
      - Ignored (apb_prdata = 0, apb_pslverr = 0, no effect).
    * - APB access while the main domain is in reset
-     - Served by the APB domain. STATUS reads MAIN_ACTIVE = 0 with the main-domain bits 0, the fail map reads 0, and a DESC_ERROR clear has no effect.
+     - Served by the APB domain. STATUS reads MAIN_ACTIVE = 0 with the main-domain bits 0, and the fail map reads 0.
+   * - DESC_ERROR clear written while the main domain is in reset or STATUS reads MAIN_ACTIVE = 0, or still crossing when the main domain enters reset
+     - No effect. The clear is dropped and does not act after the reset.
    * - STATUS_CLEAR of MBIST_REFUSED in the same cycle as a new refusal
      - The bit is set.
    * - STATUS_CLEAR of DESC_ERROR near a new descriptor error
-     - An error in the same main-domain cycle as the arriving clear is kept. For an error while the clear is still crossing the order is free, and the error is either kept or cleared.
+     - An error taken less than two cycles of the APB domain clock after the write of the clear, with no earlier clear still crossing, is either kept or cleared. A later one is kept. In the main domain an error in the same cycle as the arriving clear is kept.
    * - Read of STATUS in the cycle a bit changes
      - The order is free. The read returns the old or the new value.
 

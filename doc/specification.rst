@@ -231,7 +231,12 @@ For example, with nw at m = 10, ne at m = 4 and both rows at o = 1.0, D_ne = 6 a
 Error bound
 -----------
 
-The reference model also computes the attention in real arithmetic from the same inputs. The bound on the difference between the two is given by the reference model's check.
+The reference model's check also computes each pair in real arithmetic, with exact scores and weights 2^s, from the same FP8 and BF16 codes. The rounding of inputs to FP8 and BF16 is therefore not part of the bound, which covers the engine's own arithmetic. For a pair of at most four tiles per bank (256 valid tokens) the model meets two bounds:
+
+- L x 2^M differs from the exact sum of 2^s over the valid tokens by at most 2.194% of that sum.
+- Each output element O / L differs from the exact weighted mean of its value element by at most 4.486% of the largest magnitude of that element over the valid tokens.
+
+Most of the first bound comes from the 2^-15 resolution of p_t. Each of up to 256 weights is floored to that unit in its own tile frame, against an exact sum of 2^(s - M) of at least about 1/2, which gives 1.57%. Truncating each of the 576 products of a score to 2^-16 changes a weight by at most a factor of 2^(576 x 2^-16), another 0.61%, and the exp2 interpolation and the FP32 roundings add less than 0.02%. The output bound is about twice the first, because the same weight errors enter both O and L.
 
 Memory layout
 =============
@@ -410,7 +415,7 @@ The drain reads one head at a time from all four banks in the same cycle, whethe
 3. It reads rows 0 to 63. Each row is aligned by D_b, summed and rounded in eight merge lanes and passed to the output stage or staging.
 4. After row 63 it reads the head state a second time and forms L from it with the same exponent differences in merge lane 0. It then sends the last beat with L, M, the empty flag and the head index. The state cannot change between the two reads, because cmd_drain_hold is high.
 
-Two idle cycles separate the first state read from row 0. With the banks idle and res_ready high, the first beat of a result reaches the port 19 cycles after the FINISH is accepted, the 65 beats of a head leave in 65 consecutive cycles, and head 1 begins 4 cycles after the last beat of head 0.
+Two idle cycles separate the first state read from row 0. With the banks idle and res_ready high, the first beat of a result transfers at the 19th rising edge of clk after the edge that accepts the FINISH. The 65 beats of a head transfer at 65 consecutive edges, and the first beat of head 1 transfers 4 edges after the last beat of head 0.
 
 Reading both heads at once would only queue the second head behind the first, because the result port takes one row per cycle.
 
@@ -449,10 +454,10 @@ rst_n resets the main domain and apb_rst_n the APB domain. Both are active low, 
 
 A reset of one domain alone leaves the other running:
 
-- A main reset clears the spine, the banks, the descriptor queue, the pair and the result in flight. Memory contents are not cleared. A BIST run is aborted, and MBIST_BUSY, MBIST_DONE, the fail map and DESC_ERROR read 0. The APB domain keeps working, and STATUS shows MAIN_ACTIVE = 0. MAIN_ACTIVE stays 0 for 32 cycles of clk after the synchronized reset ends, and the main-domain bits of STATUS and the fail map read 0 whenever the APB domain sees MAIN_ACTIVE = 0, because a reset of the minimum width is shorter than one APB clock period and could otherwise pass unseen. The main domain answers no START or clear request during those cycles, and the held START outcome and the BIST fail map are not reset, so neither changes while the APB side may still sample it.
-- An APB reset clears the register file, MBIST_REFUSED and the APB side of the START handshake. Traffic goes on. A BIST run in progress completes, and its DONE and fail map are seen once the APB reset ends.
+- A main reset clears the spine, the banks, the descriptor queue, the pair and the result in flight. Memory contents are not cleared. A BIST run is aborted, and MBIST_BUSY, MBIST_DONE, the fail map and DESC_ERROR read 0. The APB domain keeps working, and STATUS shows MAIN_ACTIVE = 0. MAIN_ACTIVE stays 0 for 32 cycles of clk after the synchronized reset ends, and the main-domain bits of STATUS and the fail map read 0 whenever the APB domain sees MAIN_ACTIVE = 0, because a reset of the minimum width is shorter than one APB clock period and could otherwise pass unseen. The main domain answers no START or clear request during those cycles, and the held START outcome and the BIST fail map are not reset, so neither changes while the APB side may still sample it. The APB domain drops a DESC_ERROR clear whenever it sees MAIN_ACTIVE = 0, so a clear written during a main reset has no effect and a main reset drops a clear that is still crossing.
+- An APB reset clears the register file, MBIST_REFUSED and the APB side of the START handshake. Traffic goes on. A BIST run in progress completes, and its DONE and fail map are seen once the APB reset ends. An APB reset may drop a DESC_ERROR clear that is still crossing.
 
-No port accepts a transfer while the logic behind it is in reset. fill_ready, desc_ready and res_valid are 0 while the main domain is in reset and for the two synchronizer cycles after rst_n rises, and the APB slave ignores every access while the APB domain is in reset. The edges at which the ports resume are given in the Bukhara-ATTN interface.
+No port accepts a transfer while the logic behind it is in reset. fill_ready, desc_ready and res_valid are 0 while the synchronized main reset is asserted and in the first cycle after it ends, and the APB slave ignores every access while the APB domain is in reset. The edges at which the ports stop and resume are given in the Bukhara-ATTN interface, section Resets and modes at the ports.
 
 The START request crosses from the APB domain to the main domain by a four-phase request and acknowledge, with the outcome (accepted or refused) held beside the acknowledge. Its cases are:
 
@@ -514,7 +519,26 @@ BIST destroys the memory contents. The main domain therefore accepts a start onl
 - no drain is in progress, and the merge pipeline, staging and output stage are empty
 - the res_last beat of head 1 of the last result has been accepted
 
-It then starts every engine in the same cycle, clears the fail map and MBIST_DONE, sets MBIST_BUSY and holds desc_ready and fill_ready low until BIST ends. A start that finds the engine busy, or BIST already running, is refused and sets MBIST_REFUSED.
+It then starts every engine, clears the fail map and MBIST_DONE, sets MBIST_BUSY and holds desc_ready and fill_ready low until BIST ends. A start that finds the engine busy, or BIST already running, is refused and sets MBIST_REFUSED.
+
+The run register of mbist_ctrl (running) is the BIST select of the two staging macros. Each bank registers it at its bist_sel pin as the select of its 13 macros, and registers bist_start beside it, so the bank engines start one cycle after spine_bist. With a START accepted in cycle T, and edge T+k the rising edge of clk that begins cycle T+k:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - T+1
+     - the run register is set, and the select of u_stage0 and u_stage1 changes
+   * - T+2
+     - the bank pin register is set, and the select of every bank macro changes
+   * - T+4
+     - the staging macros sample the first BIST operation
+   * - T+5
+     - the bank macros sample the first BIST operation
+
+Every macro therefore sees no enable on either leg of its test mux at the two edges after its select changes. The same holds when a run ends, because the engines stop before the run register clears, and a functional access then needs a new descriptor, which takes more than two cycles to reach any macro. A main reset during a run is the one exception. A bank's engine is reset one edge after its select register, so the last operation of the cut run meets the falling select at the first edge. That run has already left the macros undefined, and after a reset no macro word is read before it is written. The timing constraints give the select paths three cycles on that ground, and a change of the start pipeline must keep this rule.
 
 Floorplan
 =========
