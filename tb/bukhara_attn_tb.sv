@@ -58,7 +58,7 @@ module bukhara_attn_tb;
   end
 
   // The APB clock starts offset from clk, so that the two domains drift against each other. A test can
-  // stretch one low phase by apb_slip_ns to move the APB edges to another clk phase.
+  // stretch one low phase by apb_slip_ns to move the APB edges to another clk phase, or to stop the clock.
   real apb_slip_ns = 0.0;
 
   initial begin
@@ -753,12 +753,10 @@ module bukhara_attn_tb;
   localparam int CLEAR_RESET_CYCLES = 12;
   localparam int CLEAR_OFFSET_STEPS = 10;      // resets from 0 to 18 ns after a DESC_ERROR clear took effect
 
-  // Releases rst_n with an unknown opcode offered from the first cycle, so that it is taken at edge 4. No
-  // clear from before the reset may act on it.
-  task automatic error_after_reset(input string what);
+  // Releases rst_n with an unknown opcode offered from the first cycle, so that it is taken at edge 4
+  task automatic release_with_error(input string what);
     longint taken;
     int edges;
-    bit seen;
 
     taken = descriptors_taken;
     plan.send_illegal(pick(4, 15));
@@ -774,7 +772,13 @@ module bukhara_attn_tb;
     end
     check(edges == 4, $sformatf("bench: %s: the unknown opcode was taken at edge %0d after rst_n rose, not 4", what,
                                 edges));
+  endtask
 
+  // No clear from before the reset may act on the error taken at edge 4.
+  task automatic error_after_reset(input string what);
+    bit seen;
+
+    release_with_error(what);
     apb_poll(MAIN_ACTIVE, MAIN_ACTIVE, 20, seen);
     check(seen, $sformatf("%s: MAIN_ACTIVE did not return after main reset", what));
     check((apb_data & DESC_ERROR) != 0,
@@ -806,6 +810,53 @@ module bukhara_attn_tb;
     flush_stimulus();
     repeat (CLEAR_RESET_CYCLES - RESET_ENTRY_EDGES - 2) @(posedge clk);
     error_after_reset(what);
+  endtask
+
+  // apb_clk stops once the clear request is launched, so the APB side never sees MAIN_ACTIVE = 0 and the
+  // request line stays high across the main reset. DESC_ERROR reads 0 until the acknowledge has returned
+  // after the restart, so the bench polls for it.
+  localparam int CLOCK_STOP_CYCLES = 128;      // stretched apb_clk low phase, in clk cycles
+  localparam int STOPPED_AFTER_CYCLES = 64;    // clk cycles after the error with apb_clk still stopped
+
+  task automatic clear_across_stopped_clock();
+    string what;
+    bit seen;
+
+    what = "DESC_ERROR clear held across a main reset with apb_clk stopped";
+
+    // no error pending
+    descriptor_enable = 1'b0;
+    apb_write_ok(ADDRESS_STATUS_CLEAR, DESC_ERROR);
+    repeat (10) @(posedge apb_clk);
+    apb_expect(ADDRESS_STATUS, MAIN_ACTIVE | DESC_ERROR, MAIN_ACTIVE, $sformatf("%s, before the clear", what));
+
+    // clear launched, then apb_clk stopped
+    apb_write_ok(ADDRESS_STATUS_CLEAR, DESC_ERROR);
+    @(posedge apb_clk);
+    #1.0;
+    apb_slip_ns = real'(CLOCK_STOP_CYCLES) * period_ns;
+    @(negedge apb_clk);
+    repeat (8) @(posedge clk);
+
+    // main reset and a new error
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_ENTRY_EDGES + 1) @(posedge clk);
+    flush_stimulus();
+    repeat (CLEAR_RESET_CYCLES - RESET_ENTRY_EDGES - 2) @(posedge clk);
+    release_with_error(what);
+    repeat (STOPPED_AFTER_CYCLES) @(posedge clk);
+    check(apb_slip_ns > 0.0, $sformatf("bench: %s: apb_clk ran again within %0d cycles after the error", what,
+                                       STOPPED_AFTER_CYCLES));
+
+    // error kept once apb_clk runs
+    apb_poll(MAIN_ACTIVE, MAIN_ACTIVE, 20, seen);
+    check(seen, $sformatf("%s: MAIN_ACTIVE did not read 1 after apb_clk restarted", what));
+    apb_poll(MAIN_ACTIVE | DESC_ERROR, MAIN_ACTIVE | DESC_ERROR, 10, seen);
+    check(seen, $sformatf("%s: STATUS %h after 10 reads, DESC_ERROR lost for an error at edge 4", what, apb_data));
+    repeat (20) @(posedge apb_clk);
+    apb_expect(ADDRESS_STATUS, MAIN_ACTIVE | DESC_ERROR, MAIN_ACTIVE | DESC_ERROR,
+               $sformatf("%s, 20 APB cycles later", what));
   endtask
 
   task automatic test_reset_main();
@@ -926,6 +977,9 @@ module bukhara_attn_tb;
 
     // DESC_ERROR clear still crossing as the main domain enters reset
     for (int step = 0; step < CLEAR_OFFSET_STEPS; step++) clear_into_reset(2.0 * real'(step));
+
+    // DESC_ERROR clear held across a main reset while apb_clk is stopped
+    clear_across_stopped_clock();
   endtask
 
   // APB reset alone in mid-traffic, during the result and twice with the engine idle. Accesses that end in
