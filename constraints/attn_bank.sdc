@@ -33,14 +33,18 @@ set_case_analysis $shifting [get_ports scan_en]
 # paths to the macro pins get three cycles, with hold at the launch edge. A main reset during a
 # run is the one exception: the run's last BIST operation meets the falling select at the first
 # edge. The cut run has already left the macros undefined, and after a reset no word is read
-# before it is written. In shift the register shifts with its chain and keeps one cycle.
+# before it is written. In shift the register shifts with its chain and keeps one cycle. The
+# register is found from the port through any buffers, hold delay cells and inverters.
 set net [get_nets bist_sel]
 while {1} {
   set load [get_pins -of_objects $net -filter "direction == input"]
   set cell [get_cells -of_objects $load]
   set reference [get_property $cell ref_name]
-  if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+  if {![string match INV* $reference] && ![string match BUF* $reference] && ![string match HB* $reference]} { break }
   set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+if {[get_pins -quiet -of_objects $cell -filter "lib_pin_name == QN"] eq ""} {
+  error "bist_sel reaches [get_full_name $cell] ([get_property $cell ref_name]), not a register"
 }
 set select_register $cell
 set macro_pins {}

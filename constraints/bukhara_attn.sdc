@@ -35,13 +35,13 @@ set_case_analysis $shifting [get_ports scan_en]
 # leg at the two edges after it changes (make bist-select), so its paths to their pins get three
 # cycles, with hold at the launch edge. The banks register bist_sel at the pin in the next
 # cycle, which keeps one. The register's output is found from u_bank_nw/bist_sel back through
-# any buffers and inverters (in the synthesized netlist, the output pin of u_mbist).
+# any buffers, hold delay cells and inverters (in the synthesized netlist, the output pin of u_mbist).
 set pin [get_pins u_bank_nw/bist_sel]
 while {1} {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set reference [get_property $cell ref_name]
-  if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+  if {![string match INV* $reference] && ![string match BUF* $reference] && ![string match HB* $reference]} { break }
   set pin [get_pins -of_objects $cell -filter "direction == input"]
 }
 set select_output $driver

@@ -99,7 +99,7 @@ set_operating_conditions -analysis_type on_chip_variation
 # FUNCTIONAL LEG OF THE TEST MUXES
 # The constraints leave the BIST select free, since it changes within func. The margin is asked
 # of functional paths, so the select register is held here at its functional value, through
-# any buffers and inverters, and the BIST engines' paths into the macros drop out.
+# any buffers, hold delay cells and inverters, and the BIST engines' paths into the macros drop out.
 set value 0
 if {$level eq "attn_bank"} {
   set net [get_nets bist_sel]
@@ -108,7 +108,7 @@ if {$level eq "attn_bank"} {
     if {[llength $load] != 1} { stop "bist_sel fans out to [llength $load] pins before its register" }
     set cell [get_cells -of_objects $load]
     set reference [get_property $cell ref_name]
-    if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+    if {![string match INV* $reference] && ![string match BUF* $reference] && ![string match HB* $reference]} { break }
     if {[string match INV* $reference]} { set value [expr {!$value}] }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   }
@@ -120,7 +120,7 @@ if {$level eq "attn_bank"} {
     set select [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [get_cells -of_objects $select]
     set reference [get_property $cell ref_name]
-    if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+    if {![string match INV* $reference] && ![string match BUF* $reference] && ![string match HB* $reference]} { break }
     if {[string match INV* $reference]} { set value [expr {!$value}] }
     set pin [get_pins -of_objects $cell -filter "direction == input"]
   }

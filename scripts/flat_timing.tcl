@@ -173,7 +173,7 @@ foreach bank $banks {
     if {[llength $load] != 1} { stop "$bank/bist_sel fans out to [llength $load] pins before its register" }
     set cell [get_cells -of_objects $load]
     set reference [get_property $cell ref_name]
-    if {![string match INV* $reference] && ![string match BUF* $reference]} { break }
+    if {![string match INV* $reference] && ![string match BUF* $reference] && ![string match HB* $reference]} { break }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   }
   if {[get_pins -quiet -of_objects $cell -filter "lib_pin_name == QN"] eq ""} {
