@@ -306,3 +306,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 0 at both levels; drc and lvs pass
      - bank 31,370 die, top 152,547 die
      - 39,737 / 45,595
+   * - 30
+     - bank (top stopped at its clock tree)
+     - GDS and views of the bank with the RTL mends and the timed BIST select; the constraints' walk to the select register stopped at a hold delay cell (mended in ``ff462c5``), so the layout is not signed off
+     - bank -19.6 (grt), +20.8 after the ECO stage (flow's extraction)
+     - 0 after the ECO stage
+     - bank +12.0 (FF)
+     - 0 at the bank's global route
+     - bank 0 router markers after the ECO route
+     - bank 31,370 die
+     - 40,148 (bank, routed)

@@ -6,15 +6,15 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level of run 28: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: signed off.** Run 29, one `make signoff NUM_CORES=12 SIGNOFF_CORES=10` from a clean checkout of `cee2239` with no stage run by hand, gave SIGNOFF PASS for `attn_bank` (28 checks) and for `bukhara_attn` (28 checks, `levels` among them), and every own check passed on its files. It built both levels from synthesis to GDS, ECO stages included, and its routed netlists and GDS equal those of run 28, from which the release was made. Run 28 had needed two fixes of the ECO stage (`e0688bb`, `c7847ae`) and a second pass of the stages after it. Both runs are recorded in `runs/29-signoff.rst` and `runs/28-signoff.rst`.
+**Status: not signed off at the current RTL.** Two RTL mends (`a7bc3c0`) and the timing of the BIST select in func and mbist (`4a55731`, `ff462c5`) change both layouts, so run 29's sign-off no longer covers this commit. Run 30 laid out the bank again and showed a fault of the new constraints, which `ff462c5` mends; both levels are being built again from that commit (run 31), and `make signoff` must then give SIGNOFF PASS at both levels with every own check. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for `attn_bank` and `bukhara_attn` and passed every own check on the RTL before these changes, which is release 1.0. The records are `runs/30-layout.rst` and `runs/29-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, the bank views under handoff/ (equal byte for byte to run 28's), and `make handoff`, which built the whole hand-off set from run 28's files.
 
-**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Six changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate), one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18), a stage of its own for the lanes' multipliers and a feed without select or negation (`bf9ac53`, run 21's sign-off report: -55.6 ps and -53.1 ps), and the feed's leading zero count as a tree (`435e36e`, the feed path at run 22's clock tree).
+**RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Seven changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate), one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18), a stage of its own for the lanes' multipliers and a feed without select or negation (`bf9ac53`, run 21's sign-off report: -55.6 ps and -53.1 ps), the feed's leading zero count as a tree (`435e36e`, the feed path at run 22's clock tree), and two mends found at the ports (`a7bc3c0`): a QUERY restart that lost the query pointer to the upper word of the previous QUERY's last beat, and a DESC_ERROR clear that acted after a main reset. Each has a phase of the testbench that failed before the mend.
 
 ## Targets and results
 
-Every figure comes from run 29 unless the last column says otherwise. Run 29's figures and layouts equal run 28's.
+Every figure comes from run 29, on the RTL and constraints of release 1.0 (`cee2239`), unless the last column says otherwise. Run 29's figures and layouts equal run 28's. None of them has yet been measured on the current commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,19 +47,23 @@ The macro paths, the power, the IR drop and the macro clock lead rest on the typ
 
 Closed:
 
-- Sign-off of both levels and every own check in run 29, one `make signoff` from a clean checkout, as above.
+- Sign-off of both levels and every own check in run 29, one `make signoff` from a clean checkout of release 1.0, as above.
+- The RTL mends of `a7bc3c0`, with the testbench phases that failed before them (back_to_back and reset_main), and the BIST select's multicycle paths with `make bist-select`.
 - Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 28), and the macro clock lead as what the routed bank's tree gives.
 - Bit-exact reference model with its real-valued check (`make model-check`).
-- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with six changes since for reports and a failing test.
+- RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with seven changes since for reports and failing tests.
 - Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, and gate-level simulation on the routed netlists.
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, the ECO stage on the routed databases, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
 - The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets to zero markers: 107 nets and 47 cells in the bank, 16 nets and 5 cells at the top (run 28).
 - `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files). The bank's views are committed under handoff/ and compared with the built ones by `signoff run`.
 - The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`), and `make scan-shift` fails when they differ from the netlists.
-- The project's own checks: floorplan, SLVT share, merge latency, four-state reset, scan shift with its tables, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08, 22 and the commits that add them).
+- The project's own checks: floorplan, SLVT share, merge latency, the BIST select's cycle rule, four-state reset, scan shift with its tables, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08, 22 and the commits that add them).
+- Timing exceptions: every one has its reason beside it in the constraints. The BIST select is timed in func and mbist, with a multicycle path of three cycles from each select register to its macros that `make bist-select` holds to the specification's cycle rule (section Memory BIST).
 
 Open:
 
+- Sign-off of the current commit. Both levels are laid out again from `ff462c5` (run 31), then `make signoff` runs on them. Until then the figures above are release 1.0's.
+- Run 30's routed bank has one short that its LVS check found (`latent_wdata[271]` into a flop of `u_fill`), which neither router reported. Its cause is not known yet, and run 31's bank is to be read for it before sign-off (`runs/30-layout.rst`).
 - Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
 
@@ -69,7 +73,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Use
 
-The test command is `bash .ci/run`. It runs the testbench with coverage and mutants, the bank's flow through placement with the floorplan and SLVT checks, and the early sign-off of both levels.
+The test command is `bash .ci/run`. It runs the testbench with coverage and mutants, the BIST select monitor, the bank's flow through placement with the floorplan and SLVT checks, and the early sign-off of both levels.
 
 | Target | What it does |
 |---|---|
@@ -89,6 +93,7 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make check-floorplan-attn_bank` | utilization, channels, pin sides, macro orientation, layers and chains |
 | `make check-slvt-<level>` | SLVT share of the placed cells (`STAGE_DB=6_final.odb` for the routed ones) |
 | `make merge-latency` | merge latency from the accumulator read to the result port |
+| `make bist-select` | the testbench's BIST runs with a monitor of the BIST select's cycle rule, the ground of its multicycle paths |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make scan-shift` | scan shift simulation through every chain of the placed netlists (the routed ones under `make signoff`), and the test pin map's tables held to them |
 | `make test-tables` | writes the chain and fail-map tables of doc/test.rst from the netlists |
