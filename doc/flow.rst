@@ -461,6 +461,12 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   voltage alone keeps the cell in place and its nets' wires.
 * Only the nets whose pins changed or moved lose their wires. ``global_route`` routes those
   alone, with no reserve for detailed routing, since the routed wires already take their tracks.
+* A net that only passes over a new, resized or moved cell loses its wires as well where they
+  come within 0.04 um of one of the cell's shapes on their own layer (pins and obstructions on
+  M1 and M2, and the vias down to them). Run 30's ECO sized ``u_fill/latent_wdata[152]$_DFF_P_``
+  from ``SDFHx1`` to ``SDFHx4``, whose M2 lay under the wire of ``latent_wdata[271]``. No route
+  session worked on that net, so the short reached the GDS, and only the sign-off's routing and
+  LVS checks found it. On run 30's ECO database the test takes 38 nets over 128 changed cells.
 * The detailed route runs in sessions of its own (``eco_route.tcl``), which the ``eco_route``
   stage starts once ``eco`` has ended. In each, every net that kept its wires is held as a
   special net, with a copy of its wires as special boxes, so the router routes around it but

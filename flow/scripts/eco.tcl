@@ -411,14 +411,10 @@ foreach net [$block getNets] {
 puts "$changed nets changed, [expr {[llength [$block getInsts]] - [dict size $old_footprints]}] cells added"
 
 # WIRES OVER CHANGED CELLS
-# A new, resized or moved cell brings its own pins and obstructions on M1 and M2 under wires
-# that were routed beside the old cell. Run 30's ECO sized u_fill/latent_wdata[152]$_DFF_P_ from
-# SDFHx1 to SDFHx4, whose M2 lay under the wire of latent_wdata[271], a net that passes over the
-# cell: no route session reported it, since none of them worked on that net, and the sign-off's
-# routing and LVS checks found the short. Every net whose wire comes within cell_clearance
-# (in um) of such a shape on its own layer (via cuts and their enclosures included) loses its wires too,
-# and is routed again with the changed nets. On run 30's ECO database this took 128 changed cells
-# to 38 nets at 0.04 um, the shorted net among them, and to that net alone at 0.
+# A net that only passes over a new, resized or moved cell keeps its wires above, and no route
+# session checks them against the new cell's M1 and M2. Such wires are taken off when they come
+# within cell_clearance (um) of a shape of the cell on their layer. Run 30 left latent_wdata[271]
+# shorted to an ECO-sized SDFHx4 in u_fill, and only the sign-off's routing and LVS checks saw it.
 proc cell_shapes {inst} {
   set master [$inst getMaster]
   set width [$master getWidth]
