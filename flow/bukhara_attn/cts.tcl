@@ -162,9 +162,12 @@ for {set round 0} {$round < 6} {incr round} {
   puts [format "round %d: registers %.1f ps, bank registers %+.1f to %+.1f ps against them" \
     $round $mean [tcl::mathfunc::min {*}[dict values $offsets]] $latest]
 
+  # Only a whole step is trimmed. Run 31's banks were 9.4 ps apart, and a buffer rounded up
+  # from half a step added 12 to 18 ps to the early ones in every round and never left the
+  # trim, so the spine got none of the 300 ps that the banks were late.
   set trimmed 0
   dict for {pin bank_offset} $offsets {
-    set count [expr {round(($latest - $bank_offset) / $step)}]
+    set count [expr {int(($latest - $bank_offset) / $step)}]
     if {$count == 0} { continue }
     set leaf [driver_of_net [net_of_pin $pin]]
     lassign [pin_location [$leaf getName]/A] x y
