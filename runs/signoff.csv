@@ -5,18 +5,19 @@ attn_bank,bench_lanes,4
 attn_bank,bench_merge_beat_gap_cycles,1
 attn_bank,bench_merge_first_beat_cycles,19
 attn_bank,bench_merge_head_gap_cycles,4
-attn_bank,cell_area_um2,5572.81
+attn_bank,cell_area_um2,5603.85
 attn_bank,core_area_um2,30587
 attn_bank,die_area_um2,31370.4
-attn_bank,excepted_endpoints,0
+attn_bank,excepted_endpoints,5624
 attn_bank,exceptions,4
-attn_bank,hold_slack_ns,0.010093
+attn_bank,hold_slack_ns,0.011282
+attn_bank,multicycles,5
 attn_bank,period_ns,1.111
-attn_bank,power_mw,82.4487
-attn_bank,setup_slack_ns,0.009091
-attn_bank,synth_cells,33786
-attn_bank,timed_endpoints,35598
-attn_bank,wire_length_um,504831
+attn_bank,power_mw,82.6485
+attn_bank,setup_slack_ns,0.014906
+attn_bank,synth_cells,33918
+attn_bank,timed_endpoints,35604
+attn_bank,wire_length_um,511312
 bukhara_attn,bench_bist_cycles,5185
 bukhara_attn,bench_head_tile_cycles,4352
 bukhara_attn,bench_lanes,4
