@@ -12,8 +12,10 @@ Release 1.0 is signed off. Run 29, one ``make signoff`` from a clean checkout of
 gave SIGNOFF PASS from ``signoff run`` at each level, and every own check passed. Its routed
 netlists and GDS equal those of run 28, from which the hand-off set was built, so the figures
 below, which name run 28, hold for run 29 too. The current RTL mends two faults at the ports and
-times the BIST select in func and mbist, so both levels are laid out and signed off again, and
-until then the figures below are the release's. What remains open is listed at the end.
+times the BIST select in func and mbist, so both levels are laid out and signed off again. The
+bank is signed off on the current commit (run 31), and the bank views under ``handoff/`` are that
+run's. The top is not yet, and until it is the figures below are the release's. What remains
+open is listed at the end.
 
 Hand-off files
 ==============
@@ -417,8 +419,9 @@ scan shift, merge latency, four-state reset, floorplan and scan enables). These 
    * - Item
      - State
    * - sign-off of the current RTL
-     - both levels are laid out again with the RTL mends and the timed BIST select, and
-       ``make signoff`` is then run on them. Every figure here is release 1.0's until then.
+     - the bank gave SIGNOFF PASS on run 31's layout. The top is to be laid out again from its
+       clock tree on the routed bank's views and signed off, with the own checks of both levels.
+       Every figure here is release 1.0's until then.
    * - mutants
      - three survivors in the bank, each with its reason in ``signoff/pending``. A leading-zero
        count bit in ``bank_lanes`` is reached by no input found (run 17), and an inverted gate

@@ -89,8 +89,8 @@ Bank sign-off on this layout
 The setup misses are the select tree timed in one cycle, as the walk left it: with the mended
 walk these paths have three cycles. The short is a fault of the routed layout between a latent
 write data net and a flop of ``u_fill``, which neither the detailed route nor the ECO route
-reported as a marker. It is not understood yet, and run 31's bank is to be read for it before
-its sign-off: the LVS trace, the route's DRC report and the ECO route's held nets at that flop.
+reported as a marker. Its cause, an ECO resize under a wire that kept its route, was found afterwards on this run's
+databases and is described in ``runs/31-layout.rst``.
 The run was stopped before its gatesim, mutants, power, IR, DRC and the remaining checks had
 finished, so they were not seen.
 

@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level of run 28: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off at the current RTL.** Two RTL mends (`a7bc3c0`) and the timing of the BIST select in func and mbist (`4a55731`, `ff462c5`) change both layouts, so run 29's sign-off no longer covers this commit. Run 30 laid out the bank again and showed a fault of the new constraints, which `ff462c5` mends; both levels are being built again from that commit (run 31), and `make signoff` must then give SIGNOFF PASS at both levels with every own check. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for `attn_bank` and `bukhara_attn` and passed every own check on the RTL before these changes, which is release 1.0. The records are `runs/30-layout.rst` and `runs/29-signoff.rst`.
+**Status: the bank is signed off at the current commit, the top is not.** Run 31 laid out both levels from the current RTL, constraints and flow. On its routed bank, `signoff run` gave SIGNOFF PASS for `attn_bank` with 29 checks, and the bank's own checks (floorplan, SLVT share, scan shift) passed. The top reached its ECO route with one router marker left, a spacing fault between a `u_bank_ne` pin and the net `part_data[268]`, and its sign-off, the flat timing and the other own checks across both levels have not been run on this layout. The top's clock tree was built on the views of the bank's global route, which cost 333 hold delay cells in the top's ECO stage. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/31-layout.rst` and `runs/29-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, the bank views under handoff/ (equal byte for byte to run 28's), and `make handoff`, which built the whole hand-off set from run 28's files.
 
@@ -14,23 +14,23 @@ The picture shows the routed top level of run 28: the four bank outlines with th
 
 ## Targets and results
 
-Every figure comes from run 29, on the RTL and constraints of release 1.0 (`cee2239`), unless the last column says otherwise. Run 29's figures and layouts equal run 28's. None of them has yet been measured on the current commit.
+Figures marked 31 come from run 31's routed bank on the current commit (`c50eea1`, the same RTL, constraints and flow as `fb27a59`). Every other figure comes from run 29, on the RTL and constraints of release 1.0 (`cee2239`), and has not been measured on the current commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 31 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
-| Main clock, setup at SS | 1.111 ns | bank +9.1 ps, top +7.0 ps in func and mbist | 29 |
-| Hold | 8 ps uncertainty | bank +10.1 ps, top +7.2 ps, both at FF | 29 |
+| Main clock, setup at SS | 1.111 ns | bank +14.9 ps (run 31), top +7.0 ps (run 29), in func and mbist | 31, 29 |
+| Hold | 8 ps uncertainty | bank +11.3 ps (run 31), top +7.2 ps (run 29), both at FF | 31, 29 |
 | Slew and capacitance | 320 ps, Liberty limits | met at both levels in every mode and corner; worst slew 0.283 ns (bank) and 0.285 ns (top) at SS | 29 |
 | Clock pin slew | 60 ps at TT | bank 41.3 ps, top 39.3 ps | 29 |
 | Router markers, drc, lvs | none | 0 at both levels after the ECO stage; drc, lvs and routing pass | 29 |
 | Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 29 (bench workload) |
 | BIST run length | under 40,000 cycles | 5,185 | 29 (bench mbist) |
 | Merge latency | at most 10 cycles | 9 cycles for every row | 29 (own check) |
-| Bank utilization | 54% of die area | 52.1% of the routed 226.0 x 138.8 um outline, macros and cells | 29 (own check) |
+| Bank utilization | 54% of die area | 52.2% of the routed 226.0 x 138.8 um outline, macros and cells | 31 (own check) |
 | Channels between banks | at most 12 um | 10.8 um | 29 (own check) |
-| SLVT share | at most 35% | bank 20.4%, top 27.2% of the routed cells | 29 (own check) |
+| SLVT share | at most 35% | bank 23.1% (run 31), top 27.2% (run 29) of the routed cells | 31, 29 (own check) |
 | Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,452 to 1,453; a pattern shifts through every chain of both routed netlists | 29 (own check) |
 | Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 33.9 ps, top 29.3 ps at SS (sign-off's clocks check) | 29 |
 | Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros 8.4 to 70.6 ps ahead of the registers' mean at SS; bank hold at FF +10.1 ps | 29 |
@@ -48,13 +48,14 @@ The macro paths, the power, the IR drop and the macro clock lead rest on the typ
 Closed:
 
 - Sign-off of both levels and every own check in run 29, one `make signoff` from a clean checkout of release 1.0, as above.
+- Sign-off of the bank at the current commit: SIGNOFF PASS with 29 checks on run 31's routed bank, whose views are committed under handoff/, and its floorplan, SLVT and scan shift checks.
 - The RTL mends of `a7bc3c0`, with the testbench phases that failed before them (back_to_back and reset_main), and the BIST select's multicycle paths with `make bist-select`.
 - Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 28), and the macro clock lead as what the routed bank's tree gives.
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with seven changes since for reports and failing tests.
 - Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, and gate-level simulation on the routed netlists.
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, the ECO stage on the routed databases, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
-- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets to zero markers: 107 nets and 47 cells in the bank, 16 nets and 5 cells at the top (run 28).
+- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets, and the nets whose wires lie on a new, resized or moved cell's shapes (`46033d2`, the cause of run 30's short). In run 31's bank that was 273 changed nets and 29 nets over 105 changed cells, routed to zero markers.
 - `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files). The bank's views are committed under handoff/ and compared with the built ones by `signoff run`.
 - The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`), and `make scan-shift` fails when they differ from the netlists.
 - The project's own checks: floorplan, SLVT share, merge latency, the BIST select's cycle rule, four-state reset, scan shift with its tables, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08, 22 and the commits that add them).
@@ -62,8 +63,7 @@ Closed:
 
 Open:
 
-- Sign-off of the current commit. Both levels are laid out again from `ff462c5` (run 31), then `make signoff` runs on them. Until then the figures above are release 1.0's.
-- Run 30's routed bank has one short that its LVS check found (`latent_wdata[271]` into a flop of `u_fill`), which neither router reported. Its cause is not known yet, and run 31's bank is to be read for it before sign-off (`runs/30-layout.rst`).
+- Sign-off of the top at the current commit, and the own checks that read both levels (flat timing, macro paths, IR drop of both levels, four-state reset, scan shift of the top, scan enables). Run 31's top ended its ECO route with one marker, an M2 spacing fault between the pin `part_data[12]` of `u_bank_ne` and the net `part_data[268]`, which runs from that pin to a hold delay cell that the ECO stage added. The top is to be built again from its clock tree on the routed bank's views (`TOP_TREE_VIEWS=final`, the default), which in run 29 needed 5 ECO cells where run 31 needed 333, and then signed off with `make signoff` (`runs/31-layout.rst`).
 - Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
 
