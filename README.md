@@ -8,7 +8,7 @@ The picture shows the routed top level of run 28: the four bank outlines with th
 
 **Status: the bank is signed off at the current commit, the top is not.** Run 31 laid out both levels from the current RTL, constraints and flow. On its routed bank, `signoff run` gave SIGNOFF PASS for `attn_bank` with 29 checks, and the bank's own checks (floorplan, SLVT share, scan shift) passed. The top reached its ECO route with one router marker left, a spacing fault between a `u_bank_ne` pin and the net `part_data[268]`, and its sign-off, the flat timing and the other own checks across both levels have not been run on this layout. The top's clock tree was built on the views of the bank's global route, which cost 333 hold delay cells in the top's ECO stage. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/31-layout.rst` and `runs/29-signoff.rst`.
 
-**Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, the bank views under handoff/ (equal byte for byte to run 28's), and `make handoff`, which built the whole hand-off set from run 28's files.
+**Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, run 28's bank views under handoff/, and `make handoff`, which built the whole hand-off set from run 28's files. On the current commit, handoff/ holds run 31's bank views.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Seven changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate), one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18), a stage of its own for the lanes' multipliers and a feed without select or negation (`bf9ac53`, run 21's sign-off report: -55.6 ps and -53.1 ps), the feed's leading zero count as a tree (`435e36e`, the feed path at run 22's clock tree), and two mends found at the ports (`a7bc3c0`): a QUERY restart that lost the query pointer to the upper word of the previous QUERY's last beat, and a DESC_ERROR clear that acted after a main reset. Each has a phase of the testbench that failed before the mend.
 
