@@ -362,9 +362,11 @@ pins off the net, then:
   banks are mirrored, so the four pins lie symmetric about that point.
 - The bank's registers see the clock at the pin's arrival plus the insertion delay that the
   bank's view gives (the mean of its min and max clock tree paths). The stage adds delay buffers
-  ahead of a bank that is early against the others, then ahead of the trunk, or ahead of the
-  spine's tree when the banks are late, until the banks' registers are within half a buffer
-  step of the spine's mean.
+  ahead of a bank that is a whole buffer step early against the others, then ahead of the trunk,
+  or ahead of the spine's tree when the banks are late, until the banks' registers are within
+  half a buffer step of the spine's mean. A trim by half a step never ended in run 31: each
+  buffer moved an early bank by 12 to 18 ps and left the four banks about 10 ps apart, so the
+  spine got none of the 300 ps that the banks were late.
 - Each staging macro gets a buffer of its own fed from the tree two levels above its nearest
   registers, moved up or given delay buffers until it leads them by about 50 ps.
 - Setup and hold are repaired at SS and FF, as in the bank.
