@@ -27,7 +27,8 @@ final and GDS stages read the routed bank's views, as always:
    bukhara_attn  cts 723 s (19 spine delay buffers), grt 1,038 s (0 overflow),
                  droute 7,919 s: 22611 4263 4276 1062 411 95 14 14 0
                  eco (333 hold delay cells, 680 changed nets, 48 nets over 339 changed cells),
-                 eco_route: 554 103 41 22 21 21 5 5 5 5 5 5 5 5 5, then 1 1 1 1 1 1 1 ...
+                 eco_route 3,524 s in four sessions, the last three at 1 marker throughout,
+                 final and GDS
 
 The short of run 30
 -------------------
@@ -90,10 +91,10 @@ Figures
      - +4.3 ps, +2.7 ps
    * - after the ECO route (flow's extraction)
      - +17.6 ps, +11.3 ps
-     - not reached
+     - +4.3 ps, +2.1 ps
    * - router markers after the ECO route
      - 0
-     - 1 in the fourth session
+     - 1
    * - utilization of the 31,370 um2 outline (own check)
      - 52.2%
      - 
@@ -111,17 +112,18 @@ lanes' term registers and 14 at ``u_merge/bank_max``. Run 29, with its tree on t
 endpoint left under the 5 ps target is ``u_result/read_pointer[8]`` at +2.7 ps, where no delay
 cell fits its setup.
 
-The top's ECO route went from 5 markers to 1 in its third session and kept that one through the
-fourth:
+The top's ECO route went from 5 markers to 1 in its second session and kept that one through
+the third and fourth. The top's final database and GDS carry it:
 
 .. code-block:: text
 
    violation type: Metal Spacing
        srcs: inst:u_bank_ne net:part_data\[268\]
-       bbox = (292.9910, 184.4010) - (293.0040, 184.4190) on Layer M2
+       bbox = (292.9910, 177.5340) - (293.0040, 177.5520) on Layer M2
 
 ``part_data[268]`` now runs from the pin ``part_data[12]`` of ``u_bank_ne``, on the bank's west
-edge at x = 293.004 um, to the hold delay cell ``eco_hold_32910605`` 24 um south of it. The M2
+edge at x = 293.004 um, to the hold delay cell ``eco_hold_32910605`` 17 to 24 um south of it
+(the marker stood at y = 184.40 um after the second session and at 177.53 um after the fourth). The M2
 enclosure next to the pin comes within 13 nm of the bank's M2 obstruction. A route with far fewer
 ECO cells, on a tree balanced to the routed views, is the way out that follows from the cause:
 the top is to be built again from its clock tree with ``TOP_TREE_VIEWS=final``.
@@ -148,4 +150,5 @@ Own checks run on this layout: the bank's floorplan (utilization 52.2%, 8 chains
 SLVT share (23.1%), scan shift through the routed bank's eight chains, merge latency (9 cycles)
 and the BIST select monitor. Not run: the top's sign-off, flat timing, the macro path check, the
 IR total of both levels, the four-state reset simulation on the routed netlists, the top's scan
-shift with the test tables, and the scan enable check, since the top has no final database.
+shift with the test tables, and the scan enable check. The top's final database and GDS were
+written at the end of the session, with the marker above, and were not signed off.

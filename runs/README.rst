@@ -318,10 +318,10 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 40,148 (bank, routed)
    * - 31
      - bank and top
-     - bank to GDS, views and SIGNOFF PASS (29 checks); top through its ECO route with one marker left, not signed off; two flow faults mended on the way (ECO reroute over changed cells ``46033d2``, the top's clock trim ``fb27a59``)
-     - bank -24.3 (grt), +14.9 (sign-off); top +6.2 (grt), +4.3 after the ECO repair
+     - bank to GDS, views and SIGNOFF PASS (29 checks); top to GDS with one router marker left, not signed off; two flow faults mended on the way (ECO reroute over changed cells ``46033d2``, the top's clock trim ``fb27a59``)
+     - bank -24.3 (grt), +14.9 (sign-off); top +6.2 (grt), +4.3 after the ECO route (flow's extraction)
      - 0 (bank sign-off)
-     - bank +11.3 (FF, sign-off); top +2.7 (FF, flow's extraction after the ECO repair)
+     - bank +11.3 (FF, sign-off); top +2.1 (FF, flow's extraction after the ECO route)
      - 0 at both levels' global route
      - bank 0; top 1 router marker after the ECO route
      - bank 31,370 die

@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level of run 28: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: the bank is signed off at the current commit, the top is not.** Run 31 laid out both levels from the current RTL, constraints and flow. On its routed bank, `signoff run` gave SIGNOFF PASS for `attn_bank` with 29 checks, and the bank's own checks (floorplan, SLVT share, scan shift) passed. The top reached its ECO route with one router marker left, a spacing fault between a `u_bank_ne` pin and the net `part_data[268]`, and its sign-off, the flat timing and the other own checks across both levels have not been run on this layout. The top's clock tree was built on the views of the bank's global route, which cost 333 hold delay cells in the top's ECO stage. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/31-layout.rst` and `runs/29-signoff.rst`.
+**Status: the bank is signed off at the current commit, the top is not.** Run 31 laid out both levels from the current RTL, constraints and flow. On its routed bank, `signoff run` gave SIGNOFF PASS for `attn_bank` with 29 checks, and the bank's own checks (floorplan, SLVT share, scan shift) passed. The top reached GDS with one router marker left, an M2 spacing fault between a `u_bank_ne` pin and the net `part_data[268]`, and with +4.3 ps of setup at SS and +2.1 ps of hold at FF on the flow's own extraction. Its sign-off, the flat timing and the other own checks across both levels have not been run on this layout. The top's clock tree was built on the views of the bank's global route, which cost 333 hold delay cells in the top's ECO stage. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/31-layout.rst` and `runs/29-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, run 28's bank views under handoff/, and `make handoff`, which built the whole hand-off set from run 28's files. On the current commit, handoff/ holds run 31's bank views.
 
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- Sign-off of the top at the current commit, and the own checks that read both levels (flat timing, macro paths, IR drop of both levels, four-state reset, scan shift of the top, scan enables). Run 31's top ended its ECO route with one marker, an M2 spacing fault between the pin `part_data[12]` of `u_bank_ne` and the net `part_data[268]`, which runs from that pin to a hold delay cell that the ECO stage added. The top is to be built again from its clock tree on the routed bank's views (`TOP_TREE_VIEWS=final`, the default), which in run 29 needed 5 ECO cells where run 31 needed 333, and then signed off with `make signoff` (`runs/31-layout.rst`).
+- Sign-off of the top at the current commit, and the own checks that read both levels (flat timing, macro paths, IR drop of both levels, four-state reset, scan shift of the top, scan enables). Run 31's top reached GDS with one router marker, an M2 spacing fault between the pin `part_data[12]` of `u_bank_ne` and the net `part_data[268]`, which runs from that pin to a hold delay cell that the ECO stage added. The top is to be built again from its clock tree on the routed bank's views (`TOP_TREE_VIEWS=final`, the default), which in run 29 needed 5 ECO cells where run 31 needed 333, and then signed off with `make signoff` (`runs/31-layout.rst`).
 - Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
 
