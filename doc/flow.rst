@@ -52,7 +52,8 @@ Stages
      - ``flow/scripts/droute.tcl``
      - ``5_2_route.odb``
    * - routed repair (ECO)
-     - ``flow/scripts/eco.tcl``, ``flow/scripts/eco_route.tcl``
+     - ``flow/scripts/eco.tcl``, ``flow/scripts/cell_shapes.tcl``, the top's
+       ``flow/bukhara_attn/eco_shift.tcl``, ``flow/scripts/eco_route.tcl``
      - ``5_2_route.spef``, ``5_3_eco.odb``
    * - fill, netlist, parasitics and final timing
      - ``flow/scripts/final.tcl`` (the top's own ``flow/bukhara_attn/final.tcl``)
@@ -469,6 +470,14 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   from ``SDFHx1`` to ``SDFHx4``, whose M2 lay under the wire of ``latent_wdata[271]``. No route
   session worked on that net, so the short reached the GDS, and only the sign-off's routing and
   LVS checks found it. On run 30's ECO database the test takes 38 nets over 128 changed cells.
+* At the top, ``eco_shift.tcl`` then reads the constraints of shift on the same parasitics and
+  mends the hold checks that shift alone has: the SI pins and the data pins of the registers
+  behind ``u_apb_clk_mux``, which in shift take ``clk`` later on the tree than the placement
+  estimate of ``shift_hold.tcl`` gave. Each gets a delay cell grown until hold reaches 5 ps at
+  both corners, and the cell's nets and those over it lose their wires. Every other hold check of
+  shift has the clocks of func, whose repair has already met it. Run 31's top came out of the
+  flow with ``apb_paddr[4]`` to ``u_apb/apb_prdata[4]`` at -4.3 ps of hold at SS in shift, seen
+  only by the sign-off.
 * The detailed route runs in sessions of its own (``eco_route.tcl``), which the ``eco_route``
   stage starts once ``eco`` has ended. In each, every net that kept its wires is held as a
   special net, with a copy of its wires as special boxes, so the router routes around it but

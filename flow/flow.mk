@@ -90,7 +90,7 @@ $(BANK)/5_2_route.odb: $(BANK)/5_1_grt.odb $(call inputs,attn_bank-droute,$(call
 	$(call stage,attn_bank,droute)
 
 # The ECO stage repairs what the extracted routing still misses, rerouting only changed nets.
-$(BANK)/6_final.odb: $(BANK)/5_2_route.odb $(call inputs,attn_bank-final,$(call common,eco) $(call common,eco_route) \
+$(BANK)/6_final.odb: $(BANK)/5_2_route.odb $(call inputs,attn_bank-final,$(call common,eco) $(call common,cell_shapes) $(call common,eco_route) \
     $(call common,final) $(call common,extract))
 	$(call stage,attn_bank,eco)
 	$(call stage,attn_bank,eco_route)
@@ -167,8 +167,9 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call inputs,bukhara_attn-droute,$(cal
 	$(call stage,bukhara_attn,droute) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(BANK)/attn_bank_final.lef $(call inputs,bukhara_attn-final,$(call common,eco) \
-    $(call common,eco_route) $(call top_stage,final) $(call common,extract))
+    $(call common,cell_shapes) $(call top_stage,eco_shift) $(call common,eco_route) $(call top_stage,final) $(call common,extract))
 	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
+	SIGNOFF_MODE=shift $(call stage,bukhara_attn,eco_shift) BANK_VIEWS=final
 	$(call stage,bukhara_attn,eco_route) BANK_VIEWS=final
 	$(call stage,bukhara_attn,final) BANK_VIEWS=final
 

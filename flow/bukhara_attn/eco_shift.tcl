@@ -1,0 +1,177 @@
+set corners {slow SS fast FF}
+set clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_report.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/cell_shapes.tcl
+if {!$::env(ECO_REPAIR)} { exit }
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "shift"} {
+  error "the shift hold ECO reads the constraints with SIGNOFF_MODE=shift"
+}
+read_db $build/5_3_eco_grt.odb
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PARASITICS
+# Nets that kept their wires take the routed extraction, and nets that the ECO stage changed are
+# estimated from placement, as in that stage.
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+  }
+  set unrouted {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      dict set unrouted [string map {"\\" ""} [$net getName]] 1
+    }
+  }
+  foreach net [get_nets *] {
+    if {[dict exists $unrouted [string map {"\\" ""} [get_full_name $net]]]} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+# The constraints take each port budget from the register nearest the mean clock arrival, which
+# they find as they are read, so the parasitics come first, as in the sign-off. Read before them
+# on run 31's top, they counted the APB inputs from another register, and apb_paddr[4] to
+# u_apb/apb_prdata[4] read +5.1 ps of hold at SS, where the sign-off read -4.3 ps.
+source $::platform/setRC.tcl
+read_parasitics
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+read_parasitics
+foreach name [array names ::clock_arrival::chosen] {
+  puts "port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
+report_corner_slack $reports/eco_shift_before.txt
+puts [exec cat $reports/eco_shift_before.txt]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/eco_shift_before_paths.txt
+
+# APB DOMAIN REGISTERS
+# In shift u_apb_clk_mux hands clk to the APB domain, whose registers then sit later on the tree
+# than at the placement estimate that shift_hold.tcl repaired: run 31's sign-off found
+# apb_paddr[4] to u_apb/apb_prdata[4] at -4.3 ps of hold at SS. Registers are found by tracing
+# the mux's output through the tree's buffers and clock gates.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+set apb_registers {}
+set mux_output [[[$block findInst u_apb_clk_mux/u_mux] findITerm Y] getNet]
+set nets [list $mux_output]
+set seen [dict create [$mux_output getName] 1]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set apb_registers [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+        dict set seen [$next getName] 1
+        lappend nets $next
+      }
+    }
+  }
+}
+puts "[dict size $apb_registers] registers behind the APB clock mux"
+if {[dict size $apb_registers] == 0} { error "no register found behind u_apb_clk_mux" }
+
+# HOLD AT THE ENDPOINT
+# Only the hold checks that shift alone has are mended here: the SI pins, whose chains carry
+# nothing in func and mbist, and the data pins of the APB domain's registers, which run on
+# apb_clk at 10 ns there. The ECO stage has already brought every other endpoint to its target
+# with the functional constraints, whose clocks in shift are the same. A delay cell goes in
+# front of the pin and grows one size at a time until hold reaches the target at both corners.
+set hold_target 5.0
+set setup_floor 1000.0
+set hold_cells [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {lindex [get_lib_cells ${name}_ASAP7_75t_R] 0}]
+set cells_before [llength [$block getInsts]]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} { continue }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set name [get_full_name $pin]
+  if {[regexp {/SI$} $name] || [dict exists $apb_registers [$inst getName]]} {
+    lappend endpoints $name
+  } else {
+    puts [format "shift hold: %s at %.1f ps is left to the functional repair" $name [get_property $pin slack_min]]
+  }
+}
+set new_cells {}
+set count 0
+foreach pin_name $endpoints {
+  set pin [get_pins $pin_name]
+  set before [get_property $pin slack_min]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDefUnits]
+  set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name eco_shift_hold_[incr count] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set name [get_full_name $cell]
+  set size 0
+  while {[get_property $pin slack_min] < $hold_target && $size < [llength $hold_cells] - 1} {
+    replace_cell [get_cells $name] [lindex $hold_cells [incr size]]
+  }
+  if {[get_property $pin slack_max] < $setup_floor} {
+    error [format "shift hold: %s has %.1f ps of setup with %s in front" $pin_name [get_property $pin slack_max] \
+      [get_name [lindex $hold_cells $size]]]
+  }
+  lappend new_cells [sta::sta_to_db_inst [get_cells $name]]
+  puts [format "shift hold: %s %s, hold %.1f to %.1f ps, setup %.1f ps" $pin_name [get_name [lindex $hold_cells $size]] \
+    $before [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+report_corner_slack $reports/eco_shift_repaired.txt
+puts [exec cat $reports/eco_shift_repaired.txt]
+if {[llength $new_cells] == 0} {
+  puts "shift hold: every endpoint at $hold_target ps or more"
+  exit
+}
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# The nets of each mended pin are new or changed, and lose their wires along with the nets that
+# pass over a new cell, as in the ECO stage.
+set cell_clearance 0.04
+set over [nets_over_cells $block $new_cells [expr {round($cell_clearance * [$block getDefUnits])}]]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set over [$net getName] [$inst getName] }
+  }
+}
+dict for {name cell} $over {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    puts "wire of $name taken off at $cell"
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[llength $new_cells] delay cells, [dict size $over] nets to route"
+set_global_routing_layer_adjustment $layers 0
+global_route -verbose -congestion_report_file $reports/congestion_eco_shift.rpt
+pin_access
+save_stage 5_3_eco_grt.odb
