@@ -12,10 +12,10 @@ Release 1.0 is signed off. Run 29, one ``make signoff`` from a clean checkout of
 gave SIGNOFF PASS from ``signoff run`` at each level, and every own check passed. Its routed
 netlists and GDS equal those of run 28, from which the hand-off set was built, so the figures
 below, which name run 28, hold for run 29 too. The current RTL mends two faults at the ports and
-times the BIST select in func and mbist, so both levels are laid out and signed off again. The
-bank is signed off on the current commit (run 31), and the bank views under ``handoff/`` are that
-run's. The top is not yet, and until it is the figures below are the release's. What remains
-open is listed at the end.
+times the BIST select in func and mbist, so both levels were laid out again. On the current
+commit both give SIGNOFF PASS (the bank in run 31, the top in run 32), and the bank views under
+``handoff/`` are run 31's. The current commit is not signed off, because the flat timing misses
+hold at SS by 1.7 ps (see the open items). Until it is, the figures below are the release's.
 
 Hand-off files
 ==============
@@ -419,9 +419,13 @@ scan shift, merge latency, four-state reset, floorplan and scan enables). These 
    * - Item
      - State
    * - sign-off of the current RTL
-     - the bank gave SIGNOFF PASS on run 31's layout. The top is to be laid out again from its
-       clock tree on the routed bank's views and signed off, with the own checks of both levels.
-       Every figure here is release 1.0's until then.
+     - both levels gave SIGNOFF PASS (bank run 31, top run 32), and every own check but the flat
+       timing passed. The flat timing misses hold at SS by 1.7 ps on three paths from
+       ``u_bank_se``'s drain registers to the merge term registers. The bank's views, those under
+       ``handoff/`` included, time the drain outputs about 23 ps later at SS than the flat netlist
+       does, so a top that reads them sees hold at those inputs about that much too kindly. The
+       cause in the views is not yet found. Every figure here is release 1.0's until the miss is
+       mended.
    * - mutants
      - three survivors in the bank, each with its reason in ``signoff/pending``. A leading-zero
        count bit in ``bank_lanes`` is reached by no input found (run 17), and an inverted gate

@@ -326,3 +326,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - bank 0; top 1 router marker after the ECO route
      - bank 31,370 die
      - 40,016 (bank, routed)
+   * - 32
+     - top (on run 31's bank)
+     - top from its clock tree to GDS on the routed bank's views, with the new shift hold ECO stage (``fec1209``); SIGNOFF PASS (29 checks); own checks pass except flat timing, which misses hold at SS by 1.7 ps on three bank-to-spine paths
+     - top +8.7 (grt), +1.1 (sign-off); flat +1.1
+     - 0 (sign-off and flat)
+     - top +6.3 (FF, sign-off), +22.8 (SS, sign-off); flat -1.7 (SS), +6.3 (FF)
+     - 0 at the top's global route
+     - 0 router markers after the ECO route; drc, lvs and routing pass
+     - top 152,547 die
+     - 46,802 (top, routed)

@@ -24,17 +24,18 @@ bukhara_attn,bench_lanes,4
 bukhara_attn,bench_merge_beat_gap_cycles,1
 bukhara_attn,bench_merge_first_beat_cycles,19
 bukhara_attn,bench_merge_head_gap_cycles,4
-bukhara_attn,cell_area_um2,6436.84
+bukhara_attn,cell_area_um2,6631.1
 bukhara_attn,core_area_um2,149050
 bukhara_attn,die_area_um2,152547
-bukhara_attn,excepted_endpoints,810
-bukhara_attn,exceptions,11
-bukhara_attn,hold_slack_ns,0.00717
+bukhara_attn,excepted_endpoints,2798
+bukhara_attn,exceptions,12
+bukhara_attn,hold_slack_ns,0.006123
 bukhara_attn,lane_cycles_per_head_tile,17408
 bukhara_attn,max_delays_ns,1.111
+bukhara_attn,multicycles,5
 bukhara_attn,period_ns,1.111
-bukhara_attn,power_mw,352.941
-bukhara_attn,setup_slack_ns,0.00701
-bukhara_attn,synth_cells,41547
-bukhara_attn,timed_endpoints,40863
-bukhara_attn,wire_length_um,545006
+bukhara_attn,power_mw,353.704
+bukhara_attn,setup_slack_ns,0.001148
+bukhara_attn,synth_cells,42566
+bukhara_attn,timed_endpoints,40887
+bukhara_attn,wire_length_um,549792
