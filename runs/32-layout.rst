@@ -127,11 +127,21 @@ not the derates or the extraction, and is not yet found.
 Own checks
 ----------
 
-``make -k own-checks`` on this run's files:
+``make -k own-checks`` on this run's files, after ``make test-tables``:
 
 .. code-block:: text
 
-   OWN_CHECKS_PLACEHOLDER
+   floorplan      attn_bank: utilization 52.2% of 31,370 um2, 8 chains of 633
+                  bukhara_attn: channels 10.82 um, 4 chains of 1,453, layers M2 to M7
+   slvt           attn_bank 23.1% (9,228 of 40,016), bukhara_attn 26.9% (12,607 of 46,802)
+   reset-x        0 unknown values in all three runs (routed netlists together, bank RTL, main first)
+   merge-latency  FIGURE merge_latency_cycles 9
+   bist-select    0 violations in all three runs
+   scan-shift     8 and 36 chains traced complete, SCAN SHIFT PASS at both levels, tables equal
+   scan-enable    PASS at both levels in func and mbist
+   flat-timing    func, shift and mbist fail at SS (hold -1.7 ps), pass at FF
+   macro-paths    attn_bank worst 206.8 ps over 13 macros, bukhara_attn 518.9 ps over 2
+   ir-total       VDD 0.363 + 1.312 = 1.675%, VSS 0.329 + 1.219 = 1.548% (at most 2.0%)
 
 What failed or was not run
 --------------------------
