@@ -423,9 +423,11 @@ scan shift, merge latency, four-state reset, floorplan and scan enables). These 
        timing passed. The flat timing misses hold at SS by 1.7 ps on three paths from
        ``u_bank_se``'s drain registers to the merge term registers. The bank's views, those under
        ``handoff/`` included, time the drain outputs about 23 ps later at SS than the flat netlist
-       does, so a top that reads them sees hold at those inputs about that much too kindly. The
-       cause in the views is not yet found. Every figure here is release 1.0's until the miss is
-       mended.
+       does, so a top that reads them sees hold at those inputs about that much too kindly.
+       ``write_timing_model`` forms each output arc from the timer's maximum analysis (maximum pin
+       capacitances and transitions along the bank's clock tree), and the views hold one arc for
+       setup and hold. Setup through the views is right. Every figure here is release 1.0's
+       until the miss is mended.
    * - mutants
      - three survivors in the bank, each with its reason in ``signoff/pending``. A leading-zero
        count bit in ``bank_lanes`` is reached by no input found (run 17), and an inverted gate

@@ -116,13 +116,32 @@ The sign-off, which reads the bank through its views, puts the same endpoint ``t
 23.0 ps (at most 30.6 ps) better than the flat netlists do, and 20 of them are under 5 ps flat,
 none on the views. The flow's ECO stage works on the views, so it saw nothing to mend.
 
-For ``part_data[132]`` the view's clock-to-output arc is 458.9 ps at the 3.6 fF that the pin
-drives. The flat netlist reaches the same pin 418.8 ps after the bank's clock pin with the 5%
-early derate, and 441 ps without derates. Three trial views at SS were written in a scratch
-folder: with the derates removed or set to 0.8 and 1.2, and with the sign-off's own extraction
-of the bank in place of the flow's, the arc came out the same to the last digit; with 100 ps of
-transition at the clock port it rose by 9 ps. The cause of the view's later arc is therefore
-not the derates or the extraction, and is not yet found.
+For ``part_data[132]`` the view's falling clock-to-output arc is 458.9 ps at the 3.6 fF that
+the pin drives. The flat netlist reaches the same pin 418.8 ps after the bank's clock pin with the
+5% early derate, and about 441 ps without derates. Trial views at SS were written in a scratch
+folder. With the derates removed or set to 0.8 and 1.2, and with the sign-off's own extraction of
+the bank in place of the flow's, the arc came out the same to the last digit, and with 100 ps of
+transition at the clock port it rose by 9 ps. In the same session without derates, at 3.6 fF on
+the pin, the timer gives:
+
+.. code-block:: text
+
+   min  clk ^ ... u_drain/part_data[132]$_SDFF_PP0_/CLK 332.6  QN ^ 399.6  _1423_/Y v 434.5  out 435.0
+   max  clk ^ ... u_drain/part_data[132]$_SDFF_PP0_/CLK 352.2  QN v 422.8  _1423_/Y ^ 466.0  out 466.5
+
+The two analyses differ, with no derate, by the minimum against the maximum pin capacitances and
+transitions along the bank's clock tree and the launching register (21.2 against 22.2 fF at the
+clock port, 48.6 against 56.7 ps at the clock gate's output). ``write_timing_model`` has no choice
+of analysis, and its single arc follows the maximum one: 458.9 ps for a falling output, where the
+minimum analysis gives 435.0 ps. The top then times hold from the bank with the late arc and only
+its own 5% early derate, so each bank output reads hold about 24 ps too kindly at SS, which is the
+23.0 ps median found above. Setup through the same arcs is right.
+
+The views therefore serve setup, and hold at the bank's outputs needs the difference between the
+two analyses. A mend in the flow is for ``views.tcl`` to write, for each output and corner, the
+minimum analysis's arrival beside the arc, and for the top's ECO stage to raise the hold target
+of every endpoint that a bank output drives by that difference. A top built that way mends the
+20 term register inputs that are under 5 ps in the flat timing.
 
 Own checks
 ----------
@@ -147,9 +166,8 @@ What failed or was not run
 --------------------------
 
 - Flat timing, hold at SS, as above. The design is not signed off, and the miss stands in
-  ``signoff/pending`` with its figure. A mend needs either views that time the bank's outputs as
-  the flat netlist does, after which the top's tree and ECO stage would work on true figures, or
-  an ECO stage driven by the flat timing.
+  ``signoff/pending`` with its figure and cause. The mend described above was not made in this
+  run.
 - The chain and fail-map tables changed with run 31's placement of the top (the spine's chains
   now hold 1,453 flops each, and the APB positions moved), and were written again from this
   run's routed netlists.

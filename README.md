@@ -6,7 +6,7 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 The picture shows the routed top level of run 32: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels give SIGNOFF PASS on the layouts of the current RTL, constraints and flow: the bank on run 31's routed bank (29 checks) and the top on run 32's (29 checks), which reads run 31's bank. Every own check passes on those files except the flat timing, which misses hold at SS by 1.7 ps on three paths from `u_bank_se`'s drain registers to the merge lanes' term registers, in every mode. The top's sign-off and its ECO stage read the bank through its timing views, which time those outputs about 23 ps later at SS than the flat netlists, so neither sees the miss. The miss stands in signoff/pending, and its cause in the views is not yet found. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/32-layout.rst`, `runs/31-layout.rst` and `runs/29-signoff.rst`.
+**Status: not signed off.** Both levels give SIGNOFF PASS on the layouts of the current RTL, constraints and flow: the bank on run 31's routed bank (29 checks) and the top on run 32's (29 checks), which reads run 31's bank. Every own check passes on those files except the flat timing, which misses hold at SS by 1.7 ps on three paths from `u_bank_se`'s drain registers to the merge lanes' term registers, in every mode. The top's sign-off and its ECO stage read the bank through its timing views, which time those outputs about 23 ps later at SS than the flat netlists, so neither sees the miss. The miss stands in signoff/pending with its cause: the views' output arcs come from the timer's maximum analysis, which the top's hold then reads about 24 ps too kindly. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/32-layout.rst`, `runs/31-layout.rst` and `runs/29-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, run 28's bank views under handoff/, and `make handoff`, which built the whole hand-off set from run 28's files. On the current commit, handoff/ holds run 31's bank views.
 
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- Flat timing misses hold at SS by 1.7 ps in every mode on three paths from `u_bank_se/u_drain/part_data` registers to `u_merge` term registers (-3.8 ps in all, run 32). The bank's timing views time its drain outputs about 23 ps later at SS than the flat netlists (the median over the 956 term register inputs), so the top's sign-off reads the same paths at +22.8 ps and the top's ECO stage, which reads the views, mended nothing there. Trial views showed that the derates and the extraction are not the cause, and the cause is not yet found (`runs/32-layout.rst`). Until it is mended the design is not signed off, and the miss stands in signoff/pending. Note that the bank views under handoff/ carry the same error for a top that reads them.
+- Flat timing misses hold at SS by 1.7 ps in every mode on three paths from `u_bank_se/u_drain/part_data` registers to `u_merge` term registers (-3.8 ps in all, run 32). The bank's timing views time its drain outputs about 23 ps later at SS than the flat netlists (the median over the 956 term register inputs), because `write_timing_model` forms each output arc from the maximum analysis, with the maximum pin capacitances and transitions along the bank's clock tree. The top's sign-off therefore reads the same paths at +22.8 ps, and the top's ECO stage, which reads the views, mended nothing there. The mend, a per-output hold correction written with the views and used by the top's ECO stage, is described in `runs/32-layout.rst` and has not been made. Until it is mended the design is not signed off, and the miss stands in signoff/pending. Note that the bank views under handoff/ carry the same error for a top that reads them.
 - `make signoff` from a clean checkout has not been run on the current commit.
 - Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
