@@ -612,6 +612,13 @@ every view would get the slow corner's clock to output and hide hold misses at t
 ``write_timing_model`` also counts the clock port's driving cell into every arc, so the
 constraints are read with ``set_driving_cell`` kept off ``clk`` in this stage.
 
+Each output arc of a view comes from the timer's maximum analysis, with the maximum pin
+capacitances and transitions along the bank's clock tree, and serves setup and hold alike. At SS
+the arc of ``part_data[132]`` is 458.9 ps for a falling output, where the minimum analysis of the
+same session gives 435.0 ps, so a top that reads the views sees hold at the bank's outputs about
+24 ps too kindly. Only the flat timing shows the difference (run 32), and the flow does not yet
+correct for it.
+
 BIST select
 -----------
 
