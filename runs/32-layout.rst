@@ -135,7 +135,9 @@ clock port, 48.6 against 56.7 ps at the clock gate's output). ``write_timing_mod
 of analysis, and its single arc follows the maximum one: 458.9 ps for a falling output, where the
 minimum analysis gives 435.0 ps. The top then times hold from the bank with the late arc and only
 its own 5% early derate, so each bank output reads hold about 24 ps too kindly at SS, which is the
-23.0 ps median found above. Setup through the same arcs is right.
+23.0 ps median found above. Over all 256 ``part_data`` outputs of that session, at 3.6 fF each,
+the earlier of the two transitions reaches the pin 22.5 to 26.5 ps later in the maximum analysis
+than in the minimum one (median 23.5 ps). Setup through the same arcs is right.
 
 The views therefore serve setup, and hold at the bank's outputs needs the difference between the
 two analyses. A mend in the flow is for ``views.tcl`` to write, for each output and corner, the
