@@ -53,7 +53,8 @@ Stages
      - ``5_2_route.odb``
    * - routed repair (ECO)
      - ``flow/scripts/eco.tcl``, ``flow/scripts/cell_shapes.tcl``, the top's
-       ``flow/bukhara_attn/eco_shift.tcl``, ``flow/scripts/eco_route.tcl``
+       ``flow/bukhara_attn/eco_bank_hold.tcl`` and ``eco_shift.tcl`` (both run
+       ``eco_hold.tcl``), ``flow/scripts/eco_route.tcl``
      - ``5_2_route.spef``, ``5_3_eco.odb``
    * - fill, netlist, parasitics and final timing
      - ``flow/scripts/final.tcl`` (the top's own ``flow/bukhara_attn/final.tcl``)
@@ -62,13 +63,16 @@ Stages
      - ``flow/scripts/gds.tcl`` (the top's own ``flow/bukhara_attn/gds.tcl``), ``flow/scripts/picture.py``
      - ``6_final.def``, ``6_final.gds``, ``<level>_route.png``
    * - bank views from the routed database
-     - ``flow/attn_bank/views.tcl``
+     - ``flow/attn_bank/views.tcl``, ``flow/attn_bank/view_session.tcl``
      - ``attn_bank_final.lef``, ``attn_bank_final_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - bank hold offsets, for the top's hold ECO
+     - ``flow/attn_bank/hold_offsets.tcl``, ``flow/attn_bank/view_session.tcl``
+     - ``attn_bank_final_hold_offsets_SS.txt``, ``_FF.txt``
 
 The make targets are ``synth-<level>``, ``floorplan-<level>``, ``place-<level>``,
 ``cts-<level>``, ``grt-<level>``, ``route-<level>`` (detailed route, ECO and final) and
 ``gds-<level>``, with ``synth``, ``floorplan`` and ``place`` for both levels, and
-``views-attn_bank`` for the bank's views. Each stage ends in its database or view file, and a
+``views-attn_bank`` for the bank's views and ``hold-offsets-attn_bank`` for their hold offsets. Each stage ends in its database or view file, and a
 file is built again only when the file before it is newer or the stage's own sources have
 changed, so that a top target never repeats a bank stage. Sources are compared by content. A
 checksum stamp for each stage (``build/stamps/<level>-<stage>.sha``) is rewritten only when the
@@ -470,7 +474,15 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   from ``SDFHx1`` to ``SDFHx4``, whose M2 lay under the wire of ``latent_wdata[271]``. No route
   session worked on that net, so the short reached the GDS, and only the sign-off's routing and
   LVS checks found it. On run 30's ECO database the test takes 38 nets over 128 changed cells.
-* At the top, ``eco_shift.tcl`` then reads the constraints of shift on the same parasitics and
+* At the top, ``eco_bank_hold.tcl`` then reads the functional constraints on the same parasitics
+  and mends hold at the endpoints that a bank output drives, counted with the bank's hold
+  offsets (see Bank views): a path through a bank output counts with its slack less that
+  output's offset at the path's corner, and each endpoint under 5 ps on that count gets a delay
+  cell, grown while it keeps 20 ps of setup at SS. The cell's nets and those over it lose their
+  wires. On run 32's routed top, 24 of the 4,590 endpoints within the largest offset of the
+  target needed one, all ``u_merge`` term registers behind ``part_data``, and each took an
+  ``HB1xp67``.
+* ``eco_shift.tcl`` then reads the constraints of shift on the same parasitics and
   mends the hold checks that shift alone has: the SI pins and the data pins of the registers
   behind ``u_apb_clk_mux``, which in shift take ``clk`` later on the tree than the placement
   estimate of ``shift_hold.tcl`` gave. Each gets a delay cell grown until hold reaches 5 ps at
@@ -607,7 +619,7 @@ Bank views
 ----------
 
 ``views.tcl`` writes the LEF and one Liberty view per corner (SS, TT and FF) from the routed
-database and its SPEF, each in an OpenROAD session of its own. With several corners loaded,
+database and its SPEF, each in an OpenROAD session of its own (``view_session.tcl``). With several corners loaded,
 every view would get the slow corner's clock to output and hide hold misses at the top.
 ``write_timing_model`` also counts the clock port's driving cell into every arc, so the
 constraints are read with ``set_driving_cell`` kept off ``clk`` in this stage.
@@ -616,8 +628,16 @@ Each output arc of a view comes from the timer's maximum analysis, with the maxi
 capacitances and transitions along the bank's clock tree, and serves setup and hold alike. At SS
 the arc of ``part_data[132]`` is 458.9 ps for a falling output, where the minimum analysis of the
 same session gives 435.0 ps, so a top that reads the views sees hold at the bank's outputs about
-24 ps too kindly. Only the flat timing shows the difference (run 32), and the flow does not yet
-correct for it.
+24 ps too kindly. Only the flat timing shows the difference: run 32's top, whose ECO read the
+views alone, missed hold there by 1.7 ps at SS.
+
+``hold_offsets.tcl`` therefore writes, in the same session as each view (``view_session.tcl``,
+one corner, the same constraints and parasitics), every output's arrival in the maximum analysis
+less that in the minimum analysis, rising and falling and the larger, at SS and at FF. Derates
+are taken off, since the arcs carry none and the top applies its own to them. On run 31's bank
+the 281 outputs, all from registers, read 20.6 to 32.4 ps at SS (median 23.5) and 10.7 to 18.5 ps at
+FF (median 11.5). The top's hold ECO adds them to its target (see the routed repair above). ``make handoff``
+copies the files beside the views, since any top that reads the views needs them for hold.
 
 BIST select
 -----------

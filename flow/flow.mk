@@ -103,16 +103,32 @@ $(BANK)/6_final.gds: $(BANK)/6_final.odb $(call inputs,attn_bank-gds,$(call comm
 # Each corner's view is written in a session of its own, since a session with several
 # corners gives every view the slow corner's clock to output. The abstract comes last, so
 # that its date stands for all four files.
-$(BANK)/attn_bank_final.lef: $(BANK)/6_final.odb $(call inputs,attn_bank-views,$(call bank_stage,views))
+$(BANK)/attn_bank_final.lef: $(BANK)/6_final.odb $(call inputs,attn_bank-views,$(call bank_stage,views) \
+    $(call bank_stage,view_session))
 	$(call stage,attn_bank,views) VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_CORNER=FF
 	$(call stage,attn_bank,views) VIEW_CORNER=SS
+
+# The views time hold from each output by the maximum analysis. The hold offsets give, for each
+# output at SS and FF, how much later that is than the bank's minimum analysis, from the same
+# session as the view; the top's hold ECO reads them. The SS file is written last and stands
+# for both.
+BANK_HOLD_OFFSETS = HARDENED_HOLD_OFFSETS_SS=$(PROJECT_ROOT)/$(BANK)/attn_bank_final_hold_offsets_SS.txt \
+  HARDENED_HOLD_OFFSETS_FF=$(PROJECT_ROOT)/$(BANK)/attn_bank_final_hold_offsets_FF.txt
+.PHONY: hold-offsets-attn_bank
+hold-offsets-attn_bank: $(BANK)/attn_bank_final_hold_offsets_SS.txt
+
+$(BANK)/attn_bank_final_hold_offsets_SS.txt: $(BANK)/attn_bank_final.lef $(call inputs,attn_bank-hold-offsets, \
+    $(call bank_stage,hold_offsets) $(call bank_stage,view_session))
+	$(call stage,attn_bank,hold_offsets) VIEW_CORNER=FF
+	$(call stage,attn_bank,hold_offsets) VIEW_CORNER=SS
 
 .PHONY: views-grt-attn_bank views-final-attn_bank
 views-grt-attn_bank: $(BANK)/attn_bank_grt.lef
 views-final-attn_bank: views-attn_bank
 
-$(BANK)/attn_bank_grt.lef: $(BANK)/5_1_grt.odb $(call inputs,attn_bank-views,$(call bank_stage,views))
+$(BANK)/attn_bank_grt.lef: $(BANK)/5_1_grt.odb $(call inputs,attn_bank-views,$(call bank_stage,views) \
+    $(call bank_stage,view_session))
 	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=TT
 	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=FF
 	$(call stage,attn_bank,views) VIEW_STAGE=grt VIEW_CORNER=SS
@@ -166,9 +182,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call inputs,bukhara_attn-grt,$(call commo
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call inputs,bukhara_attn-droute,$(call common,droute))
 	$(call stage,bukhara_attn,droute) BANK_VIEWS=$(TOP_TREE_VIEWS)
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(BANK)/attn_bank_final.lef $(call inputs,bukhara_attn-final,$(call common,eco) \
-    $(call common,cell_shapes) $(call top_stage,eco_shift) $(call common,eco_route) $(call top_stage,final) $(call common,extract))
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(BANK)/attn_bank_final.lef $(BANK)/attn_bank_final_hold_offsets_SS.txt \
+    $(call inputs,bukhara_attn-final,$(call common,eco) $(call common,cell_shapes) $(call top_stage,eco_hold) \
+    $(call top_stage,eco_bank_hold) $(call top_stage,eco_shift) $(call common,eco_route) $(call top_stage,final) \
+    $(call common,extract))
 	$(call stage,bukhara_attn,eco) BANK_VIEWS=final
+	SIGNOFF_MODE=func $(call stage,bukhara_attn,eco_bank_hold) BANK_VIEWS=final $(BANK_HOLD_OFFSETS)
 	SIGNOFF_MODE=shift $(call stage,bukhara_attn,eco_shift) BANK_VIEWS=final
 	$(call stage,bukhara_attn,eco_route) BANK_VIEWS=final
 	$(call stage,bukhara_attn,final) BANK_VIEWS=final

@@ -7,6 +7,7 @@ HANDOFF_DIR      ?= $(BUILD_ROOT)/handoff
 HANDOFF_FROM     ?= $(BUILD_ROOT)
 HANDOFF_BANK_LEF ?= $(HANDOFF_FROM)/attn_bank/attn_bank_final.lef
 HANDOFF_BANK_LIB ?= $(HANDOFF_FROM)/attn_bank/attn_bank_final_CORNER.lib
+HANDOFF_BANK_HOLD_OFFSETS ?= $(HANDOFF_FROM)/attn_bank/attn_bank_final_hold_offsets_CORNER.txt
 HANDOFF_TOP_GDS  ?= $(HANDOFF_FROM)/bukhara_attn/6_final.gds
 HANDOFF_NETLIST  ?= $(HANDOFF_FROM)/signoff/LEVEL/layout/final.v
 HANDOFF_SPEF     ?= $(HANDOFF_FROM)/signoff/LEVEL/parasitics/CORNER.spef
@@ -15,11 +16,13 @@ HANDOFF_FLAT     ?= $(HANDOFF_FROM)/flat_timing
 
 HANDOFF_LEVELS  = attn_bank bukhara_attn
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_HOLD_CORNERS = SS FF
 HANDOFF_MODES   = func shift mbist
 
 handoff_each = $(foreach value,$(3),$(subst $(1),$(value),$(2)))
 handoff_all  = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_each,CORNER,$(subst LEVEL,$(level),$(1)),$(HANDOFF_CORNERS)))
-HANDOFF_INPUTS = $(HANDOFF_BANK_LEF) $(call handoff_each,CORNER,$(HANDOFF_BANK_LIB),$(HANDOFF_CORNERS)) $(HANDOFF_TOP_GDS) \
+HANDOFF_INPUTS = $(HANDOFF_BANK_LEF) $(call handoff_each,CORNER,$(HANDOFF_BANK_LIB),$(HANDOFF_CORNERS)) \
+  $(call handoff_each,CORNER,$(HANDOFF_BANK_HOLD_OFFSETS),$(HANDOFF_HOLD_CORNERS)) $(HANDOFF_TOP_GDS) \
   $(call handoff_each,LEVEL,$(HANDOFF_NETLIST),$(HANDOFF_LEVELS)) $(call handoff_all,$(HANDOFF_SPEF)) \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_each,MODE,$(subst LEVEL,$(level),$(HANDOFF_SDC)),$(HANDOFF_MODES))) \
   $(FLAT_SESSIONS:%=$(HANDOFF_FLAT)/%.rpt) $(HANDOFF_FLAT)/summary.txt
@@ -59,6 +62,11 @@ handoff:
 	  $(HANDOFF_DIR)/flat_timing
 
 	$(call handoff_bank_views,$(HANDOFF_BANK_LEF),$(HANDOFF_BANK_LIB))
+# The views time hold from each bank output by the maximum analysis; the hold offsets say by how
+# much too late at SS and FF, and a top that reads the views adds them to its hold targets.
+	for corner in $(HANDOFF_HOLD_CORNERS); do \
+	  cp $(subst CORNER,$$corner,$(HANDOFF_BANK_HOLD_OFFSETS)) $(HANDOFF_DIR)/attn_bank_hold_offsets_$$corner.txt || exit 1; \
+	done
 
 	for level in $(HANDOFF_LEVELS); do \
 	  cp $(subst LEVEL,$$level,$(HANDOFF_NETLIST)) $(HANDOFF_DIR)/netlist/$$level.v || exit 1; \
