@@ -479,9 +479,11 @@ With ``ECO_REPAIR = 1`` the stage repairs the routed database and reroutes only 
   offsets (see Bank views): a path through a bank output counts with its slack less that
   output's offset at the path's corner, and each endpoint under 5 ps on that count gets a delay
   cell, grown while it keeps 20 ps of setup at SS. The cell's nets and those over it lose their
-  wires. On run 32's routed top, 24 of the 4,590 endpoints within the largest offset of the
-  target needed one, all ``u_merge`` term registers behind ``part_data``, and each took an
-  ``HB1xp67``.
+  wires. In run 33, on run 32's routed top, 24 of the 4,592 endpoints within the largest offset
+  of the target needed one, all ``u_merge`` term registers behind ``part_data``, and each took an
+  ``HB1xp67``. The flat timing then read hold at SS +3.8 ps (-1.7 ps in run 32), on an endpoint
+  that the count had put at 5 ps or more: the count is a few picoseconds from the flat timing,
+  which stays the check.
 * ``eco_shift.tcl`` then reads the constraints of shift on the same parasitics and
   mends the hold checks that shift alone has: the SI pins and the data pins of the registers
   behind ``u_apb_clk_mux``, which in shift take ``clk`` later on the tree than the placement

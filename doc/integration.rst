@@ -12,10 +12,11 @@ Release 1.0 is signed off. Run 29, one ``make signoff`` from a clean checkout of
 gave SIGNOFF PASS from ``signoff run`` at each level, and every own check passed. Its routed
 netlists and GDS equal those of run 28, from which the hand-off set was built, so the figures
 below, which name run 28, hold for run 29 too. The current RTL mends two faults at the ports and
-times the BIST select in func and mbist, so both levels were laid out again. On the current
-commit both give SIGNOFF PASS (the bank in run 31, the top in run 32), and the bank views under
-``handoff/`` are run 31's. The current commit is not signed off, because the flat timing misses
-hold at SS by 1.7 ps (see the open items). Until it is, the figures below are the release's.
+times the BIST select in func and mbist, so both levels were laid out again. Run 33, ``make
+signoff`` on the current commit in a build folder that kept run 31's routed bank and run 32's top
+routes, gave SIGNOFF PASS at both levels, and every own check passed, the flat timing included.
+The bank views under ``handoff/`` are run 31's. The figures below that name run 28 are the
+release's and were not measured again unless a later run is named.
 
 Hand-off files
 ==============
@@ -35,6 +36,10 @@ its own (``handoff/handoff.mk``). The target stops when any input is missing.
      - bank abstract, written from the routed bank by ``make views-attn_bank``
    * - ``attn_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - bank timing views, one OpenROAD session per corner, from the extracted routed bank
+   * - ``attn_bank_hold_offsets_SS.txt``, ``_FF.txt``
+     - for each bank output, how much later the views time it than the bank's minimum analysis
+       (ps), which a top that reads the views adds to its hold target at the endpoints the
+       output drives (see Bank views and hold)
    * - ``budgets/attn_bank_<mode>.sdc``
      - the bank's port budgets at the four instances' pins, as the top sees them
    * - ``gds/bukhara_attn.gds``
@@ -362,6 +367,23 @@ farther, up to 140.5 um from it. The flat timing of run 28 meets setup and hold 
 at SS and FF (worst +7.0 ps setup at SS and +7.2 ps hold at FF, inside the spine), so every
 path into and out of a bank meets its budget.
 
+Bank views and hold
+-------------------
+
+Each bank view holds one clock-to-output arc per output, which serves setup and hold alike.
+``write_timing_model`` forms it from the timer's maximum analysis, with the maximum pin
+capacitances and transitions along the bank's clock tree, so a top that reads the views times
+hold from every bank output later than the bank's own minimum analysis does. Over the 281
+outputs of run 31's bank, the difference is 20.6 to 32.4 ps at SS (median 23.5) and 10.7 to
+18.5 ps at FF (median 11.5). Setup through the views is right.
+
+``make hold-offsets-attn_bank`` writes each output's difference at SS and FF, from the same
+session as the view (``build/attn_bank/attn_bank_final_hold_offsets_<corner>.txt``), and
+``make handoff`` copies the files beside the views. A top that reads the views must add an
+output's figure to the hold target of every endpoint that the output drives, or time those paths
+flat. This project's top flow does the first in its ``eco_bank_hold`` stage, and its flat timing
+checks the result.
+
 Edge pins
 =========
 
@@ -419,15 +441,14 @@ scan shift, merge latency, four-state reset, floorplan and scan enables). These 
    * - Item
      - State
    * - sign-off of the current RTL
-     - both levels gave SIGNOFF PASS (bank run 31, top run 32), and every own check but the flat
-       timing passed. The flat timing misses hold at SS by 1.7 ps on three paths from
-       ``u_bank_se``'s drain registers to the merge term registers. The bank's views, those under
-       ``handoff/`` included, time the drain outputs about 23 ps later at SS than the flat netlist
-       does, so a top that reads them sees hold at those inputs about that much too kindly.
-       ``write_timing_model`` forms each output arc from the timer's maximum analysis (maximum pin
-       capacitances and transitions along the bank's clock tree), and the views hold one arc for
-       setup and hold. Setup through the views is right. Every figure here is release 1.0's
-       until the miss is mended.
+     - run 33 gave SIGNOFF PASS at both levels and passed every own check in a kept build folder;
+       ``make signoff`` from a clean checkout of the current commit was not run. The hand-off set
+       (``make handoff``) was not built again from run 33's files.
+   * - bank views and hold
+     - the views time hold from each bank output by the maximum analysis (see Bank views and
+       hold). The hold offsets correct for it; the top's ECO counted them, and run 33's flat
+       timing reads hold at SS +3.8 ps on a path that the count put at 5 ps or more, so the
+       count is a few picoseconds from the flat timing.
    * - mutants
      - three survivors in the bank, each with its reason in ``signoff/pending``. A leading-zero
        count bit in ``bank_lanes`` is reached by no input found (run 17), and an inverted gate

@@ -336,3 +336,13 @@ One row per run that decided something. Slack is in ps at SS with 5% OCV and 33 
      - 0 router markers after the ECO route; drc, lvs and routing pass
      - top 152,547 die
      - 46,802 (top, routed)
+   * - 33
+     - top
+     - top's ECO again on run 32's routes with the bank's hold offsets (``0b9741a``: 24 delay cells at bank-driven term inputs), then ``make signoff`` on the current commit in a kept build folder: SIGNOFF PASS at both levels (29 checks each), every own check passes, flat timing included
+     - top +1.1 (sign-off); flat +1.1
+     - 0 (sign-off and flat)
+     - top +6.1 (SS shift), +6.3 (FF), +26.6 (SS func); flat +3.8 (SS), +6.3 (FF)
+     - 0 (ECO global route)
+     - 0 router markers after the ECO route; drc, lvs and routing pass
+     - top 152,547 die
+     - 46,826 (top, routed)

@@ -24,7 +24,7 @@ bukhara_attn,bench_lanes,4
 bukhara_attn,bench_merge_beat_gap_cycles,1
 bukhara_attn,bench_merge_first_beat_cycles,19
 bukhara_attn,bench_merge_head_gap_cycles,4
-bukhara_attn,cell_area_um2,6631.1
+bukhara_attn,cell_area_um2,6632.5
 bukhara_attn,core_area_um2,149050
 bukhara_attn,die_area_um2,152547
 bukhara_attn,excepted_endpoints,2798
@@ -38,4 +38,4 @@ bukhara_attn,power_mw,353.704
 bukhara_attn,setup_slack_ns,0.001148
 bukhara_attn,synth_cells,42566
 bukhara_attn,timed_endpoints,40887
-bukhara_attn,wire_length_um,549792
+bukhara_attn,wire_length_um,549814

@@ -4,9 +4,9 @@ Bukhara-ATTN is a latent-compressed decode attention engine for an inference acc
 
 ![Routed top level](runs/pictures/bukhara_attn_route.png)
 
-The picture shows the routed top level of run 32: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
+The picture shows the routed top level of run 33: the four bank outlines with their 52 macros, mirrored so that their pins face the 64.8 um spine, the spine's units with the two staging macros at its middle, and the top's M6 and M7 routes. The spine is repeated at 1.6x on the right. The bank's own layout is in `runs/pictures/attn_bank_route.png`.
 
-**Status: not signed off.** Both levels give SIGNOFF PASS on the layouts of the current RTL, constraints and flow: the bank on run 31's routed bank (29 checks) and the top on run 32's (29 checks), which reads run 31's bank. Every own check passes on those files except the flat timing, which misses hold at SS by 1.7 ps on three paths from `u_bank_se`'s drain registers to the merge lanes' term registers, in every mode. The top's sign-off and its ECO stage read the bank through its timing views, which time those outputs about 23 ps later at SS than the flat netlists, so neither sees the miss. The miss stands in signoff/pending with its cause: the views' output arcs come from the timer's maximum analysis, which the top's hold then reads about 24 ps too kindly. Run 29, one `make signoff` from a clean checkout of `cee2239`, gave SIGNOFF PASS for both levels and passed every own check on the RTL before the two mends and the BIST select timing, which is release 1.0. The records are `runs/32-layout.rst`, `runs/31-layout.rst` and `runs/29-signoff.rst`.
+**Status: signed off on the current RTL, constraints and flow, in a kept build folder.** Run 33, `make signoff` on commit `0b9741a`, gave SIGNOFF PASS at both levels (29 checks each) and every own check passed, the flat timing in every mode at SS and FF included. Its bank is run 31's routed bank and its top is run 32's routes after the top's ECO stages of `0b9741a`, which add the bank's hold offsets to the hold targets of the endpoints that bank outputs drive. `make signoff` has not been run from a clean checkout of the current commit; run 29 did that for release 1.0 (`cee2239`). The records are `runs/33-layout.rst`, `runs/32-layout.rst`, `runs/31-layout.rst` and `runs/29-signoff.rst`.
 
 **Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, run 28's bank views under handoff/, and `make handoff`, which built the whole hand-off set from run 28's files. On the current commit, handoff/ holds run 31's bank views.
 
@@ -14,32 +14,32 @@ The picture shows the routed top level of run 32: the four bank outlines with th
 
 ## Targets and results
 
-Figures marked 31 come from run 31's routed bank and figures marked 32 from run 32's routed top on that bank, both on the RTL and constraints of the current commit. The top's last flow stages ran on the ECO scripts of `fec1209`, the bank's on those of `fb27a59`, which do the same for the bank. Every other figure comes from run 29, on the RTL and constraints of release 1.0 (`cee2239`), and has not been measured on the current commit.
+Figures marked 33 come from run 33, `make signoff` on commit `0b9741a`, whose bank is run 31's routed bank and whose top is run 32's routes after run 33's ECO stages. Figures marked 31 or 32 alone come from the flow's own reports of the run that built that layout (run 31's bank, run 32's top routes), which run 33 kept.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 31 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, reading the bank through its views | 32 |
-| Main clock, setup at SS | 1.111 ns | bank +14.9 ps (run 31), top +1.1 ps (run 32), in func and mbist | 31, 32 |
-| Hold | 8 ps uncertainty | bank +11.3 ps at FF (run 31), top +6.3 ps at FF and +6.1 ps at SS in shift (run 32), on the bank's views; flat timing misses, see below | 31, 32 |
-| Slew and capacitance | 320 ps, Liberty limits | met at both levels in every mode and corner; worst slew 0.285 ns (bank) and 0.284 ns (top) at SS | 31, 32 |
-| Clock pin slew | 60 ps at TT | bank 40.8 ps, top 33.2 ps | 31, 32 |
-| Router markers, drc, lvs | none | 0 at both levels after the ECO stage; drc, lvs and routing pass | 31, 32 |
-| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 29 (bench workload) |
-| BIST run length | under 40,000 cycles | 5,185 | 29 (bench mbist) |
-| Merge latency | at most 10 cycles | 9 cycles for every row | 32 (own check) |
-| Bank utilization | 54% of die area | 52.2% of the routed 226.0 x 138.8 um outline, macros and cells | 31 (own check) |
-| Channels between banks | at most 12 um | 10.8 um | 32 (own check) |
-| SLVT share | at most 35% | bank 23.1% (9,228 of 40,016), top 26.9% (12,607 of 46,802) of the routed cells | 31, 32 (own check) |
-| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,453; a pattern shifts through every chain of both routed netlists | 32 (own check) |
-| Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 39.0 ps, top 18.6 ps at SS (sign-off's clocks check) | 31, 32 |
-| Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros 8.4 to 70.6 ps ahead of the registers' mean at SS; bank hold at FF +10.1 ps | 29 |
-| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.363% VDD, 0.329% VSS; top 1.312% VDD, 1.219% VSS; together 1.675% VDD and 1.548% VSS | 31, 32 (own check) |
-| Macro path setup slack | 60 ps with BIST and scan | bank worst 206.8 ps over 13 macros, top worst 518.9 ps over the 2 staging macros | 32 (own check) |
-| Flat timing | met in every mode at SS and FF | **not met**: hold -1.7 ps at SS on 3 paths from `u_bank_se`'s drain registers to the merge term registers, in every mode; setup +1.1 ps (func, mbist at SS), hold +6.3 ps at FF; shift setup +430.9 ps | 32 (own check) |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 33 (bank of 31) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, reading the bank through its views | 33 |
+| Main clock, setup at SS | 1.111 ns | bank +14.9 ps, top +1.1 ps, in func and mbist; flat +1.1 ps | 33 |
+| Hold | 8 ps uncertainty | bank +11.3 ps at FF, top +6.3 ps at FF and +6.1 ps at SS in shift, on the bank's views; flat +3.8 ps at SS and +6.3 ps at FF | 33 |
+| Slew and capacitance | 320 ps, Liberty limits | met at both levels in every mode and corner; worst slew 0.285 ns (bank) and 0.284 ns (top) at SS | 33 |
+| Clock pin slew | 60 ps at TT | bank 40.8 ps, top 33.2 ps | 33 |
+| Router markers, drc, lvs | none | 0 at both levels after the ECO route; drc, lvs and routing pass | 31, 33 |
+| Cycles per head per tile x lanes | at most 17,408 | 4,352 x 4 = 17,408 | 33 (bench workload) |
+| BIST run length | under 40,000 cycles | 5,185 | 33 (bench mbist) |
+| Merge latency | at most 10 cycles | 9 cycles for every row | 33 (own check) |
+| Bank utilization | 54% of die area | 52.2% of the routed 226.0 x 138.8 um outline, macros and cells | 33 (own check, bank of 31) |
+| Channels between banks | at most 12 um | 10.8 um | 33 (own check) |
+| SLVT share | at most 35% | bank 23.1% (9,228 of 40,016), top 26.9% (12,607 of 46,826) of the routed cells | 33 (own check) |
+| Scan chains | 8 per bank, 4 at the spine, within 10% | bank 8 of 633 flops, spine 4 of 1,453; a pattern shifts through every chain of both routed netlists | 33 (own check) |
+| Port register skew | as the port budgets allow (at most 55.6 ps in func and mbist) | bank 39.0 ps, top 18.6 ps at SS (sign-off's clocks check) | 33 |
+| Macro clock lead | what the tree gives, with hold met at FF (specification, Macro hold) | bank macros from 67.7 ps ahead of the registers' mean to 2.6 ps after it at SS (the flow's final clock report); bank hold at FF +11.3 ps | 31, 33 |
+| Static IR drop | 2% for both levels together (0.5% bank, 1.5% top) | bank 0.363% VDD, 0.329% VSS; top 1.312% VDD, 1.219% VSS; together 1.675% VDD and 1.548% VSS | 33 (own check) |
+| Macro path setup slack | 60 ps with BIST and scan | bank worst 206.8 ps over 13 macros, top worst 518.9 ps over the 2 staging macros | 33 (own check) |
+| Flat timing | met in every mode at SS and FF | met: setup +1.1 ps at SS (func, mbist), shift setup +431.2 ps; hold +3.8 ps at SS (`u_bank_se/u_drain/part_data[97]` to `u_merge/g_lane[3].term[97]`, every mode) and +6.3 ps at FF | 33 (own check) |
 | Global route (the flow's own gate) | no overflow, setup and hold within 60 ps (top) or 170 ps (bank) before detailed routing | bank: 0 overflow, -24.3 ps and +12.0 ps at FF; top: 0 overflow, +8.7 ps and +9.1 ps at FF | 31, 32 |
-| Cells | planned size corrected with LANES at its minimum of 4 (specification, Bank area): about 38,300 per bank and 45,300 in the spine, 198,000 in all | bank 40,016 and top 46,802 routed, 206,866 in all; the table by unit in the specification is run 28's | 31, 32 |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7% and branches 99.3% over the bank's code; mutants 93% (bank) and 97% (top), control mutants 100%, with three survivors listed in signoff/pending. Gate-level simulation passes on the routed netlists of both levels | 29 |
+| Cells | planned size corrected with LANES at its minimum of 4 (specification, Bank area): about 38,300 per bank and 45,300 in the spine, 198,000 in all | bank 40,016 and top 46,826 routed, 206,890 in all; the table by unit in the specification is run 28's | 31, 33 |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 16 runs pass; lines 99.7% and branches 99.3% over the bank's code, 99.0% and 97.9% over both levels; mutants 93.3% (bank) and 96.7% (top), control mutants 100%, with three survivors listed in signoff/pending. Gate-level simulation passes on the routed netlists of both levels | 33 |
 
 The macro paths, the power, the IR drop and the macro clock lead rest on the typical-only fakeram views and are estimates.
 
@@ -48,14 +48,15 @@ The macro paths, the power, the IR drop and the macro clock lead rest on the typ
 Closed:
 
 - Sign-off of both levels and every own check in run 29, one `make signoff` from a clean checkout of release 1.0, as above.
-- SIGNOFF PASS at both levels on the current RTL, constraints and flow: the bank on run 31's routed bank (29 checks), whose views are committed under handoff/, and the top on run 32's routed top (29 checks). Every own check but the flat timing passed on those files (floorplan, SLVT share, merge latency, BIST select, four-state reset, scan shift with its tables, scan enables, macro paths, total IR drop).
+- Sign-off of the current RTL, constraints and flow in run 33, `make signoff` on `0b9741a` in a kept build folder: SIGNOFF PASS at both levels (29 checks each) and every own check passed (floorplan, SLVT share, merge latency, BIST select, four-state reset, scan shift with its tables, scan enables, flat timing in every mode at SS and FF, macro paths, total IR drop). The bank's layout is run 31's, whose views are committed under handoff/.
 - The RTL mends of `a7bc3c0`, with the testbench phases that failed before them (back_to_back and reset_main), and the BIST select's multicycle paths with `make bist-select`.
 - Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 28), and the macro clock lead as what the routed bank's tree gives.
 - Bit-exact reference model with its real-valued check (`make model-check`).
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with seven changes since for reports and failing tests.
 - Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, and gate-level simulation on the routed netlists.
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, the ECO stage on the routed databases, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
-- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets, and the nets whose wires lie on a new, resized or moved cell's shapes (`46033d2`, the cause of run 30's short). In run 31's bank that was 273 changed nets and 29 nets over 105 changed cells, routed to zero markers. At the top, a second ECO stage mends the hold checks that shift alone has on the routed parasitics (`fec1209`, the cause of run 31's top sign-off miss in shift).
+- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets, and the nets whose wires lie on a new, resized or moved cell's shapes (`46033d2`, the cause of run 30's short). In run 31's bank that was 273 changed nets and 29 nets over 105 changed cells, routed to zero markers. At the top, two more ECO stages mend hold on the routed parasitics: `eco_bank_hold` at the endpoints that bank outputs drive, counting each bank output's hold offset (`0b9741a`, the cause of run 32's flat hold miss), and `eco_shift` at the checks that shift alone has (`fec1209`, the cause of run 31's top sign-off miss in shift).
+- The bank's hold offsets: the views time hold from each bank output by the maximum analysis, and `make hold-offsets-attn_bank` writes, for each output at SS and FF, how much later that is than the bank's minimum analysis (20.6 to 32.4 ps at SS on run 31's bank). `make handoff` copies them beside the views for a top that reads them.
 - `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files). The bank's views are committed under handoff/ and compared with the built ones by `signoff run`.
 - The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`), and `make scan-shift` fails when they differ from the netlists.
 - The project's own checks: floorplan, SLVT share, merge latency, the BIST select's cycle rule, four-state reset, scan shift with its tables, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08, 22 and the commits that add them).
@@ -63,10 +64,10 @@ Closed:
 
 Open:
 
-- Flat timing misses hold at SS by 1.7 ps in every mode on three paths from `u_bank_se/u_drain/part_data` registers to `u_merge` term registers (-3.8 ps in all, run 32). The bank's timing views time its drain outputs about 23 ps later at SS than the flat netlists (the median over the 956 term register inputs), because `write_timing_model` forms each output arc from the maximum analysis, with the maximum pin capacitances and transitions along the bank's clock tree. The top's sign-off therefore reads the same paths at +22.8 ps, and the top's ECO stage, which reads the views, mended nothing there. The mend, a per-output hold correction written with the views and used by the top's ECO stage, is described in `runs/32-layout.rst` and has not been made. Until it is mended the design is not signed off, and the miss stands in signoff/pending. Note that the bank views under handoff/ carry the same error for a top that reads them.
-- `make signoff` from a clean checkout has not been run on the current commit.
+- `make signoff` from a clean checkout has not been run on the current commit. Run 33 ran it in a build folder that kept run 31's bank and run 32's top routes. Those were built by the same RTL, constraints and flow scripts as the current commit, but for the split of the views' session into `view_session.tcl`, whose views came out byte-equal to run 31's; whether a clean build gives the same layouts was not tried.
 - Three mutants survive that no input found reaches. Each stands in signoff/pending with its reason, and the design was not changed for them.
 - The SRAM macros have typical-only timing views and no layout, so macro timing, power and IR figures are estimates, and DRC and LVS treat the macros as black boxes.
+- The top's ECO counts a bank output's hold offset exactly as the bank's own analysis gives it, but the flat timing differs from that count by a few picoseconds: run 33's ECO left `u_merge/g_lane[3].term[97]` at 5 ps or more on its count, and the flat timing reads +3.8 ps there. The 5 ps target covers it in this run, and the flat timing is the check.
 
 ## Tools
 
@@ -85,6 +86,7 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make cts-<level> grt-<level> route-<level> gds-<level>` | clock tree, global route, detailed route with ECO and final stage, and GDS of a level |
 | `make cts-bukhara_attn TOP_TREE_VIEWS=grt` | the top's tree and routes on early views of the bank's global route, so that the top can start before the bank is routed |
 | `make views-attn_bank` | the routed bank's LEF and its Liberty view at SS, TT and FF, each in a session of its own |
+| `make hold-offsets-attn_bank` | each bank output's hold offset at SS and FF: how much later the views time it than the bank's minimum analysis |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on each, then the own checks; build/signoff/summary holds every verdict |
 | `make signoff-attn_bank signoff-bukhara_attn` | `signoff run` on one level (the top's with the routed bank's views, abstract and GDS) |
 | `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and SPEF, with the port budgets counted from the registers that the top's sign-off chose |
