@@ -30,26 +30,33 @@ HANDOFF_INPUTS = $(HANDOFF_BANK_LEF) $(call handoff_each,CORNER,$(HANDOFF_BANK_L
 # BANK VIEWS
 # The committed views in handoff/ begin with a line that names their target, and the bank's
 # sign-off compares them with these copies of the views just built, which begin with the same
-# line. $(call handoff_bank_views,LEF,LIBERTY) writes the copies.
+# line. $(call handoff_bank_views,LEF,LIBERTY,HOLD_OFFSETS) writes the copies. The views time hold
+# from each bank output by the maximum analysis, and the hold offsets at SS and FF say by how much
+# too late; a top that reads the views adds them to its hold targets, so they go with the views.
 handoff_bank_views = mkdir -p $(HANDOFF_DIR) \
   && { echo "\# Written by make update-handoff-views from the routed bank's abstract (make views-attn_bank)"; cat $(1); } \
     > $(HANDOFF_DIR)/attn_bank.lef \
   && for corner in $(HANDOFF_CORNERS); do \
        { echo "/* Written by make update-handoff-views from the routed bank's $$corner view (make views-attn_bank) */"; \
          cat $(subst CORNER,$$corner,$(2)); } > $(HANDOFF_DIR)/attn_bank_$$corner.lib || exit 1; \
+     done \
+  && for corner in $(HANDOFF_HOLD_CORNERS); do \
+       { echo "\# Written by make update-handoff-views from the routed bank's $$corner hold offsets (make hold-offsets-attn_bank)"; \
+         cat $(subst CORNER,$$corner,$(3)); } > $(HANDOFF_DIR)/attn_bank_hold_offsets_$$corner.txt || exit 1; \
      done
 
 handoff-views: $(HANDOFF_DIR)/attn_bank.lef
 
-$(HANDOFF_DIR)/attn_bank.lef: $(BANK)/attn_bank_final.lef
-	$(call handoff_bank_views,$(BANK)/attn_bank_final.lef,$(BANK)/attn_bank_final_CORNER.lib)
+$(HANDOFF_DIR)/attn_bank.lef: $(BANK)/attn_bank_final.lef $(BANK)/attn_bank_final_hold_offsets_SS.txt
+	$(call handoff_bank_views,$(BANK)/attn_bank_final.lef,$(BANK)/attn_bank_final_CORNER.lib,$(BANK)/attn_bank_final_hold_offsets_CORNER.txt)
 
 # The bank's sign-off in make signoff reads these copies.
 signoff-bank-step: $(HANDOFF_DIR)/attn_bank.lef
 
 # The committed views are written only on request, after a full run.
 update-handoff-views:
-	cp $(HANDOFF_DIR)/attn_bank.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/attn_bank_%.lib) handoff/
+	cp $(HANDOFF_DIR)/attn_bank.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/attn_bank_%.lib) \
+	  $(HANDOFF_HOLD_CORNERS:%=$(HANDOFF_DIR)/attn_bank_hold_offsets_%.txt) handoff/
 
 # HAND-OFF
 # Plain copies of the routed levels' files, the bank's port budgets at the top, and a check
@@ -61,12 +68,7 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)/budgets $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc \
 	  $(HANDOFF_DIR)/flat_timing
 
-	$(call handoff_bank_views,$(HANDOFF_BANK_LEF),$(HANDOFF_BANK_LIB))
-# The views time hold from each bank output by the maximum analysis; the hold offsets say by how
-# much too late at SS and FF, and a top that reads the views adds them to its hold targets.
-	for corner in $(HANDOFF_HOLD_CORNERS); do \
-	  cp $(subst CORNER,$$corner,$(HANDOFF_BANK_HOLD_OFFSETS)) $(HANDOFF_DIR)/attn_bank_hold_offsets_$$corner.txt || exit 1; \
-	done
+	$(call handoff_bank_views,$(HANDOFF_BANK_LEF),$(HANDOFF_BANK_LIB),$(HANDOFF_BANK_HOLD_OFFSETS))
 
 	for level in $(HANDOFF_LEVELS); do \
 	  cp $(subst LEVEL,$$level,$(HANDOFF_NETLIST)) $(HANDOFF_DIR)/netlist/$$level.v || exit 1; \

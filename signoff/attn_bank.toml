@@ -53,8 +53,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
 
-# Hand-off views, committed by make update-handoff-views and compared with the copies of the
-# views just built that make writes into build/handoff before the bank's sign-off
+# Hand-off views and their hold offsets, committed by make update-handoff-views and compared with
+# the copies of those just built that make writes into build/handoff before the bank's sign-off
 [[rebuilt]]
 committed = "handoff/attn_bank.lef"
 built = "build/handoff/attn_bank.lef"
@@ -70,3 +70,11 @@ built = "build/handoff/attn_bank_TT.lib"
 [[rebuilt]]
 committed = "handoff/attn_bank_FF.lib"
 built = "build/handoff/attn_bank_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/attn_bank_hold_offsets_SS.txt"
+built = "build/handoff/attn_bank_hold_offsets_SS.txt"
+
+[[rebuilt]]
+committed = "handoff/attn_bank_hold_offsets_FF.txt"
+built = "build/handoff/attn_bank_hold_offsets_FF.txt"
