@@ -15,7 +15,7 @@ below, which name run 28, hold for run 29 too. The current RTL mends two faults 
 times the BIST select in func and mbist, so both levels were laid out again. Run 33, ``make
 signoff`` on the current commit in a build folder that kept run 31's routed bank and run 32's top
 routes, gave SIGNOFF PASS at both levels, and every own check passed, the flat timing included.
-The bank views under ``handoff/`` are run 31's. The figures below that name run 28 are the
+The bank views and hold offsets under ``handoff/`` are run 31's. The figures below that name run 28 are the
 release's and were not measured again unless a later run is named.
 
 Hand-off files
@@ -53,10 +53,10 @@ its own (``handoff/handoff.mk``). The target stops when any input is missing.
    * - ``flat_timing/<mode>-<corner>.rpt``
      - flat timing of both levels in every mode at SS and FF, with ``summary.txt``
 
-The bank's LEF and Liberty views are also kept in the repository under ``handoff/``. Each begins
-with a comment line that names its target. ``make update-handoff-views`` copies them there from
-``build/handoff``, and the bank's sign-off compares the committed files with the copies that
-``make signoff`` writes before it. The committed views are equal to run 28's.
+The bank's LEF and Liberty views and its hold offsets are also kept in the repository under
+``handoff/``. Each begins with a comment line that names its target. ``make update-handoff-views``
+copies them there from ``build/handoff``, and the bank's sign-off compares the committed files
+with the copies that ``make signoff`` writes before it. The committed files are run 31's.
 
 Note that the hand-off SDC files are in ns and fF, as the sign-off writes them, while the
 constraints under ``constraints/`` are in ps. Their port delays carry a ``-reference_pin`` on a
@@ -378,10 +378,10 @@ outputs of run 31's bank, the difference is 20.6 to 32.4 ps at SS (median 23.5) 
 18.5 ps at FF (median 11.5). Setup through the views is right.
 
 ``make hold-offsets-attn_bank`` writes each output's difference at SS and FF, from the same
-session as the view (``build/attn_bank/attn_bank_final_hold_offsets_<corner>.txt``), and
-``make handoff`` copies the files beside the views. A top that reads the views must add an
-output's figure to the hold target of every endpoint that the output drives, or time those paths
-flat. This project's top flow does the first in its ``eco_bank_hold`` stage, and its flat timing
+session as the view (``build/attn_bank/attn_bank_final_hold_offsets_<corner>.txt``). The files go
+with the views into ``build/handoff`` and under ``handoff/``, where the bank's sign-off compares
+them with the built ones. A top that reads the views must add an output's figure to the hold
+target of every endpoint that the output drives, or time those paths flat. This project's top flow does the first in its ``eco_bank_hold`` stage, and its flat timing
 checks the result.
 
 Edge pins
@@ -442,8 +442,8 @@ scan shift, merge latency, four-state reset, floorplan and scan enables). These 
      - State
    * - sign-off of the current RTL
      - run 33 gave SIGNOFF PASS at both levels and passed every own check in a kept build folder;
-       ``make signoff`` from a clean checkout of the current commit was not run. The hand-off set
-       (``make handoff``) was not built again from run 33's files.
+       ``make signoff`` from a clean checkout of the current commit was not run. ``make handoff``
+       ran on run 33's files (budget read-back in all three modes and the GDS check passed).
    * - bank views and hold
      - the views time hold from each bank output by the maximum analysis (see Bank views and
        hold). The hold offsets correct for it; the top's ECO counted them, and run 33's flat

@@ -144,5 +144,20 @@ What was not run
 - ``make signoff`` ran in a kept build folder, not from a clean checkout: the bank's layout is
   run 31's and the top's clock tree and routes are run 32's, both from the same RTL, constraints
   and flow scripts as ``0b9741a`` but for the views' session split above.
-- ``make handoff`` was not run, so ``build/handoff`` and the committed views under handoff/ are
-  run 31's views, which are equal to this run's.
+- After the run, ``make handoff`` ran on its files at ``84f7fdd``, which puts the hold offsets
+  beside the views: the budget read-back passed in all three modes and the GDS check passed.
+  ``make update-handoff-views`` then left the committed views unchanged (run 31's) and added the
+  hold offsets, and the bank's sign-off, which now compares those too, was run again (below).
+
+The bank's sign-off again
+-------------------------
+
+``make signoff-attn_bank SIGNOFF_CORES=12`` at ``654cca1``, with the hold offsets committed under
+handoff/ and compared by the sign-off's ``rebuilt`` check, on the same bank files:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed (the LEF, three Liberty views and two hold offset files)
+   SIGNOFF PASS attn_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal those of the bank's sign-off in ``make signoff`` above.

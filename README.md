@@ -8,7 +8,7 @@ The picture shows the routed top level of run 33: the four bank outlines with th
 
 **Status: signed off on the current RTL, constraints and flow, in a kept build folder.** Run 33, `make signoff` on commit `0b9741a`, gave SIGNOFF PASS at both levels (29 checks each) and every own check passed, the flat timing in every mode at SS and FF included. Its bank is run 31's routed bank and its top is run 32's routes after the top's ECO stages of `0b9741a`, which add the bank's hold offsets to the hold targets of the endpoints that bank outputs drive. `make signoff` has not been run from a clean checkout of the current commit; run 29 did that for release 1.0 (`cee2239`). The records are `runs/33-layout.rst`, `runs/32-layout.rst`, `runs/31-layout.rst` and `runs/29-signoff.rst`.
 
-**Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, run 28's bank views under handoff/, and `make handoff`, which built the whole hand-off set from run 28's files. On the current commit, handoff/ holds run 31's bank views.
+**Release 1.0** is tagged `v1.0`. It holds the layouts and sign-off of run 28, run 28's bank views under handoff/, and `make handoff`, which built the whole hand-off set from run 28's files. On the current commit, handoff/ holds run 31's bank views and their hold offsets.
 
 **RTL freeze:** the RTL is frozen at commit `3094a6a`. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Seven changes have been made since: per-lane copies of the lanes' operand selects (`b509fbb`, global-route setup of run 17), registered fill column selects (`6c51cad`, the bank's worst path in runs 17 and 18), the lanes' word selects in one block per lane (`b8786be`, the four-state reset simulation failed to elaborate), one BIST data register per bank macro (`60ffb95`, mbist setup -428.9 ps in run 18), a stage of its own for the lanes' multipliers and a feed without select or negation (`bf9ac53`, run 21's sign-off report: -55.6 ps and -53.1 ps), the feed's leading zero count as a tree (`435e36e`, the feed path at run 22's clock tree), and two mends found at the ports (`a7bc3c0`): a QUERY restart that lost the query pointer to the upper word of the previous QUERY's last beat, and a DESC_ERROR clear that acted after a main reset. Each has a phase of the testbench that failed before the mend.
 
@@ -48,7 +48,7 @@ The macro paths, the power, the IR drop and the macro clock lead rest on the typ
 Closed:
 
 - Sign-off of both levels and every own check in run 29, one `make signoff` from a clean checkout of release 1.0, as above.
-- Sign-off of the current RTL, constraints and flow in run 33, `make signoff` on `0b9741a` in a kept build folder: SIGNOFF PASS at both levels (29 checks each) and every own check passed (floorplan, SLVT share, merge latency, BIST select, four-state reset, scan shift with its tables, scan enables, flat timing in every mode at SS and FF, macro paths, total IR drop). The bank's layout is run 31's, whose views are committed under handoff/.
+- Sign-off of the current RTL, constraints and flow in run 33, `make signoff` on `0b9741a` in a kept build folder: SIGNOFF PASS at both levels (29 checks each) and every own check passed (floorplan, SLVT share, merge latency, BIST select, four-state reset, scan shift with its tables, scan enables, flat timing in every mode at SS and FF, macro paths, total IR drop). The bank's layout is run 31's, whose views are committed under handoff/. After the hold offsets joined the committed hand-off files (`84f7fdd`), the bank's sign-off ran again at `654cca1` and gave SIGNOFF PASS (29 checks).
 - The RTL mends of `a7bc3c0`, with the testbench phases that failed before them (back_to_back and reset_main), and the BIST select's multicycle paths with `make bist-select`.
 - Specification, interface, design review, flow notes, integration notes and the test pin map (doc/). The specification states the corrected planned size with tables of cells by unit (run 28), and the macro clock lead as what the routed bank's tree gives.
 - Bit-exact reference model with its real-valued check (`make model-check`).
@@ -56,8 +56,8 @@ Closed:
 - Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, and gate-level simulation on the routed netlists.
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, the ECO stage on the routed databases, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
 - The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets, and the nets whose wires lie on a new, resized or moved cell's shapes (`46033d2`, the cause of run 30's short). In run 31's bank that was 273 changed nets and 29 nets over 105 changed cells, routed to zero markers. At the top, two more ECO stages mend hold on the routed parasitics: `eco_bank_hold` at the endpoints that bank outputs drive, counting each bank output's hold offset (`0b9741a`, the cause of run 32's flat hold miss), and `eco_shift` at the checks that shift alone has (`fec1209`, the cause of run 31's top sign-off miss in shift).
-- The bank's hold offsets: the views time hold from each bank output by the maximum analysis, and `make hold-offsets-attn_bank` writes, for each output at SS and FF, how much later that is than the bank's minimum analysis (20.6 to 32.4 ps at SS on run 31's bank). `make handoff` copies them beside the views for a top that reads them.
-- `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files). The bank's views are committed under handoff/ and compared with the built ones by `signoff run`.
+- The bank's hold offsets: the views time hold from each bank output by the maximum analysis, and `make hold-offsets-attn_bank` writes, for each output at SS and FF, how much later that is than the bank's minimum analysis (20.6 to 32.4 ps at SS on run 31's bank). They go with the views into build/handoff and, by `make update-handoff-views`, into handoff/, where the bank's sign-off compares them with the built ones (`84f7fdd`).
+- `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files, and again from run 33's). The bank's views and hold offsets are committed under handoff/ and compared with the built ones by `signoff run`.
 - The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`), and `make scan-shift` fails when they differ from the netlists.
 - The project's own checks: floorplan, SLVT share, merge latency, the BIST select's cycle rule, four-state reset, scan shift with its tables, flat timing, macro-path margin, total IR drop, the bump feed points and the scan enables, each seen to fail on a bad input (runs 04, 05, 08, 22 and the commits that add them).
 - Timing exceptions: every one has its reason beside it in the constraints. The BIST select is timed in func and mbist, with a multicycle path of three cycles from each select register to its macros that `make bist-select` holds to the specification's cycle rule (section Memory BIST).
@@ -100,7 +100,7 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make scan-shift` | scan shift simulation through every chain of the placed netlists (the routed ones under `make signoff`), and the test pin map's tables held to them |
 | `make test-tables` | writes the chain and fail-map tables of doc/test.rst from the netlists |
-| `make handoff` | the hand-off set in build/handoff after `make signoff`; `make update-handoff-views` copies the bank's views into handoff/ |
+| `make handoff` | the hand-off set in build/handoff after `make signoff`; `make update-handoff-views` copies the bank's views and hold offsets into handoff/ |
 | `make cell-tables RUN=<n>` | the specification's tables of cells by unit, from a whole run |
 | `make picture-route-<level>` | redraws the routed layout picture in runs/pictures |
 | `make early-attn_bank early-bukhara_attn` | the early sign-off checks of the constraints and taps |
@@ -121,5 +121,5 @@ The test command is `bash .ci/run`. It runs the testbench with coverage and muta
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | scripts/ | floorplan, SLVT, flat timing, macro-path and IR checks, and the bump feed points |
 | doc/ | specification, interface, design review, flow notes, integration notes and the test pin map |
-| handoff/ | the hand-off make steps and the committed bank views |
+| handoff/ | the hand-off make steps and the committed bank views and hold offsets |
 | runs/ | the run table, run records and pictures |
