@@ -55,7 +55,7 @@ Closed:
 - RTL of both levels at full size (LANES = 4), frozen at `3094a6a`, with seven changes since for reports and failing tests.
 - Self-checking testbench, 16 runs, passing under `signoff`, with coverage above 90% and the mutant checks passing at both levels, and gate-level simulation on the routed netlists.
 - Constraints for the func, shift and mbist modes, and the flow from synthesis to GDS at both levels: floorplan, scan stitching, clock trees, global and detailed routing, the ECO stage on the routed databases, fill, GDS and the bank's views for each corner. Stage sources are compared by checksum, so a new checkout beside a kept build folder repeats only the stages that changed.
-- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets, and the nets whose wires lie on a new, resized or moved cell's shapes (`46033d2`, the cause of run 30's short). In run 31's bank that was 273 changed nets and 29 nets over 105 changed cells, routed to zero markers. At the top, two more ECO stages mend hold on the routed parasitics: `eco_bank_hold` at the endpoints that bank outputs drive, counting each bank output's hold offset (`0b9741a`, the cause of run 32's flat hold miss), and `eco_shift` at the checks that shift alone has (`fec1209`, the cause of run 31's top sign-off miss in shift).
+- The ECO stage repairs slew, capacitance and hold on the extracted routing and reroutes only the changed nets, and the nets whose wires lie on a new, resized or moved cell's shapes (`46033d2`, the cause of run 30's short). In run 31's bank that was 273 changed nets and 29 nets over 105 changed cells, routed to zero markers. At the top, two more ECO stages mend hold on the routed parasitics: `eco_bank_hold` at the endpoints that bank outputs drive, counting each bank output's hold offset (`0b9741a`, for run 32's flat hold miss), and `eco_shift` at the checks that shift alone has (`fec1209`, for run 31's top sign-off miss in shift).
 - The bank's hold offsets: the views time hold from each bank output by the maximum analysis, and `make hold-offsets-attn_bank` writes, for each output at SS and FF, how much later that is than the bank's minimum analysis (20.6 to 32.4 ps at SS on run 31's bank). They go with the views into build/handoff and, by `make update-handoff-views`, into handoff/, where the bank's sign-off compares them with the built ones (`84f7fdd`).
 - `make handoff` writes the bank's LEF and Liberty, its port budgets, the assembled GDS with a check that every bank instance holds the bank's layout, both netlists, SPEF at every corner, an SDC per mode and the flat timing reports (built from run 28's files, and again from run 33's). The bank's views and hold offsets are committed under handoff/ and compared with the built ones by `signoff run`.
 - The scan chain and fail-map tables of the test pin map are generated from the routed netlists (`make test-tables`), and `make scan-shift` fails when they differ from the netlists.
